@@ -1,0 +1,392 @@
+Ajloun-HDR specification
+========================
+
+Ajloun-HDR reconstructs linear HDR from a quad-Bayer raw stream in which three
+exposures are interleaved. Each 2x2 quad holds four pixels of one color. A
+small INT8 network predicts eighteen interpolation taps for every quad, a
+kernel-apply unit uses them to estimate the two exposures that each pixel
+lacks, and the exposure merge blends the three exposures of each pixel into a
+20-bit linear value. The block is one flat ASAP7 macro, ``ajloun_hdr``, clocked
+at 941 ps, and it takes one quad every 16 cycles (265.7 Mpixel/s).
+
+This page defines the arithmetic bit-exactly, the order of work, the memories,
+the clocks and the floorplan. The ports, registers and the rules at the
+interfaces are in the interface description (``interface.rst``). The Python
+reference model in ``model/`` follows this page and is the golden result for
+every test.
+
+Frames, quads and exposures
+---------------------------
+
+A frame is a stripe of ``W`` quads by ``H`` quad rows, with ``W`` from 2 to 256
+and ``H`` from 2 to 4095, taken from the ``FRAME_WIDTH`` and ``FRAME_HEIGHT``
+registers. Quads arrive in raster order, one per beat of the raw stream. Rows
+``y`` and columns ``x`` are counted in quads from the top-left corner.
+
+A quad carries four 12-bit pixels. Pixel ``i`` sits at ``(i mod 2, i div 2)``
+inside the quad, so pixel 0 is top-left, 1 top-right, 2 bottom-left and 3
+bottom-right. Pixel ``i`` occupies ``raw_tdata[12i+11:12i]``.
+
+The sensor's exposure index of the pixel at stripe coordinates ``(px, py)``
+(in pixels) is
+
+.. code-block:: text
+
+   e = (px + py + P) mod 3        0 = long, 1 = medium, 2 = short
+
+where ``P`` is the ``ZIGZAG_PHASE`` register (0 to 2). Inside quad ``(x, y)``
+the base exposure is ``b = (2x + 2y + P) mod 3``, and the pixels carry
+``b``, ``b+1``, ``b+1`` and ``b+2`` (mod 3). Every quad therefore holds all
+three exposures, with ``b+1`` twice.
+
+Black level
+~~~~~~~~~~~
+
+The black level is removed once, as each quad enters the block, before the
+quad is stored:
+
+.. code-block:: text
+
+   v = max(raw - BLACK_LEVEL, 0)          12-bit, 0..4095
+
+Every later step, the network as well as kernel apply and the merge, works on
+``v``. Because the taps of a kernel need not sum to exactly 1.0, subtracting
+the black level after interpolation would leave a residue that varies from
+quad to quad.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every right shift in the block rounds half away from zero:
+
+.. code-block:: text
+
+   rshift(v, s) = v                                       for s = 0
+                = sign(v) * ((|v| + 2^(s-1)) >> s)        for s > 0
+
+and every result is then clamped to the range of its destination, given with
+each step below.
+
+Network
+-------
+
+The network runs once per quad. Its input is four UINT8 channels, one for
+each pixel of the quad:
+
+.. code-block:: text
+
+   a[c] = min(rshift(v[c], 4), 255)       c = 0..3
+
+Each layer replicates its own input at all four edges of the stripe: a
+position outside the stripe is replaced, along each axis separately, by the
+position of the centre quad. No feature outside the stripe is ever computed.
+
+Layer 1 is a 3x3 convolution from four to eight channels. With window
+position ``k = 3(dy+1) + (dx+1)`` for ``dy, dx`` in -1..1,
+
+.. code-block:: text
+
+   acc1[o] = bias1[o] + sum over c = 0..3, k = 0..8 of a[c](y+dy, x+dx) * W1[o][c][k]
+   f[o]    = clamp(rshift(acc1[o] * M1[o], S1[o]), 0, 255)           o = 0..7
+
+Layer 2 is a 3x3 depthwise convolution on the eight features:
+
+.. code-block:: text
+
+   acc2[j] = bias2[j] + sum over k = 0..8 of f[j](y+dy, x+dx) * W2[j][k]
+   g[j]    = clamp(rshift(acc2[j] * M2[j], S2[j]), 0, 255)           j = 0..7
+
+Layer 3 is a 1x1 convolution from eight channels to eighteen taps:
+
+.. code-block:: text
+
+   acc3[t] = bias3[t] + sum over j = 0..7 of g[j] * W3[t][j]
+   T[t]    = clamp(rshift(acc3[t] * M3[t], S3[t]), -128, 127)        t = 0..17
+
+Weights ``W`` are INT8, biases are signed 20-bit, multipliers ``M`` are UINT8
+and shifts ``S`` run from 0 to 31. Taps are INT8 with six fraction bits. The
+accumulators are 24-bit signed. The largest sum, in layer 1, is
+36 x 255 x 128 + 2^19 = 1,699,328, well inside 2^23, so no accumulator can
+overflow. The product ``acc x M`` needs 32 bits.
+
+Kernel apply
+------------
+
+In quad Bayer the nearest quads of the same color are two quads away, so
+kernel apply reads the nine quads at ``(y+dy, x+dx)`` for ``dy, dx`` in
+{-2, 0, 2}, with tap position ``k = 3(dy/2+1) + (dx/2+1)``. A neighbour outside
+the stripe is replaced, along each axis separately, by the centre quad's row
+or column. This is the nearest index of the same parity (-1 becomes 1 and -2
+becomes 0, measured from the centre), so colors never mix. Replicating the edge
+quad, as the network does, would take the other color.
+
+From each of the nine quads, the exposure sample for exposure ``t`` is taken
+as
+
+.. code-block:: text
+
+   d = (t - b) mod 3          b = the neighbour's base exposure
+   s(t) = v[0]                         for d = 0
+        = rshift(v[1] + v[2], 1)       for d = 1
+        = v[3]                         for d = 2
+
+Pixel ``i`` of the centre quad, with exposure ``e_i``, lacks ``tA = e_i + 1``
+and ``tB = e_i + 2`` (mod 3). Kernel A (taps 0 to 8) estimates ``tA`` and
+kernel B (taps 9 to 17) estimates ``tB``:
+
+.. code-block:: text
+
+   estA[i] = clamp(rshift(sum over k of T[k]   * s_k(tA), 6), 0, 4095)
+   estB[i] = clamp(rshift(sum over k of T[9+k] * s_k(tB), 6), 0, 4095)
+
+The eight estimates of a quad are computed in the order ``estA[0], estB[0],
+estA[1], ... estB[3]``, one per cycle. Pixels 1 and 2 share an exposure and
+therefore get equal estimates.
+
+Exposure merge
+--------------
+
+For pixel ``i`` the merge holds three 12-bit values ``V[0]`` (long),
+``V[1]`` (medium) and ``V[2]`` (short): its own ``v`` at ``e_i`` and the two
+estimates at ``tA`` and ``tB``. Each is brought to the linear scale of the
+long exposure by its gain, a 12-bit unsigned value with four fraction bits
+(``GAIN_LONG``, ``GAIN_MEDIUM``, ``GAIN_SHORT``):
+
+.. code-block:: text
+
+   lin[e] = min(rshift(V[e] * G[e], 4), 2^20 - 1)
+
+The two blends use weights from two 64-entry tables, indexed by the top six
+bits of the long and of the medium value. A table entry is eight bits, and
+values above 128 act as 128.
+
+.. code-block:: text
+
+   wA  = min(TABLE_A[V[0] >> 6], 128)
+   m   = rshift(wA * lin[0] + (128 - wA) * lin[1], 7)
+   wB  = min(TABLE_B[V[1] >> 6], 128)
+   hdr = min(rshift(wB * m + (128 - wB) * lin[2], 7), 2^20 - 1)
+
+The output quad carries ``hdr`` of pixel ``i`` in ``hdr_tdata[20i+19:20i]``.
+
+Weight set
+----------
+
+A weight set fills one weight bank: 64 words of 256 bits, sent as 256 beats of
+64 bits. Beat ``4w + n`` holds bits ``[64n+63:64n]`` of word ``w``.
+
+Words 0 to 15 are the MAC words. Word ``c`` is read for cycle ``c`` of every
+slot, and lane ``L`` takes byte ``L``, bits ``[8L+7:8L]``, as an INT8 weight.
+Lane ``L`` belongs to group ``g = L div 8`` as lane ``j = L mod 8`` of that
+group. The byte of each lane in each word is given in the slot schedule below.
+
+Words 16 to 24 hold 34 parameter entries of 64 bits, four to a word. Entry
+``n`` is bits ``[64m+63:64m]`` of word ``16 + n div 4``, with ``m = n mod 4``:
+
+=========  ======================================
+Bits       Field
+=========  ======================================
+19:0       bias, signed
+31:20      zero
+39:32      multiplier ``M``, unsigned
+44:40      shift ``S``
+63:45      zero
+=========  ======================================
+
+Entries 0 to 7 are layer-1 channels 0 to 7, entries 8 to 15 are layer-2
+channels 0 to 7, and entries 16 to 33 are taps 0 to 17. Words 25 to 63 are
+stored and never read. Bits marked zero are ignored.
+
+Quad slot and schedule
+----------------------
+
+The block works in slots of 16 core cycles. In every slot it takes at most one
+raw quad, runs 504 multiply-accumulates on 32 lanes, computes eight estimates
+and merges at most one output quad. The slot rate gives
+4 pixels / (16 x 0.941 ns) = 265.7 Mpixel/s.
+
+Lane array
+~~~~~~~~~~
+
+The 32 lanes form four groups of eight. Each lane has a weight register, an
+activation register, an 8x8 unsigned-by-signed multiplier in two pipeline
+stages and a 24-bit accumulator that adds in one cycle. A weight address is
+registered at the bank in cycle ``c``, read in ``c+1`` into a register beside
+the bank, moved to a distribution register at each group in ``c+2``, and
+loaded into the lane's weight register in ``c+3``, so a weight reaches its
+multiplier four cycles after its address. Lanes keep no other copy of the
+weights.
+
+In every cycle ``c`` of a slot, lane ``j`` of group ``g`` does:
+
+==========  ============  ================================  ============================
+Cycle       Groups        Activation                        Weight in word ``c``
+==========  ============  ================================  ============================
+0 to 8      all           ``a[g]`` at position ``k = c``,   ``W1[j][g][c]``
+                          broadcast to the group
+9, 10       all           ``f[j]`` at ``k = 4(c-9) + g``    ``W2[j][4(c-9)+g]``
+11          0             ``f[j]`` at ``k = 8``             ``W2[j][8]``
+11          1, 2, 3       ``g[j]``                          ``W3[g-1][j]``
+12 to 15    all           ``g[j]``                          ``W3[3 + 4(c-12) + g][j]``
+==========  ============  ================================  ============================
+
+In cycle 15 group 3 would take tap 18, which does not exist: its weight byte
+is zero and its product is discarded. So 504 of the 512 lane-cycles carry
+work. The byte layout of words 0 to 15 follows directly from this table.
+
+Layer 1 leaves, in lane ``(g, j)``, the part of ``acc1[j]`` that comes from
+input channel ``g``, and the requantizer adds the four groups and the bias.
+Layer 2 leaves four parts of ``acc2[j]``, one per group, added the same way. In
+layer 3 every lane holds one product per cycle, and an eight-input adder per
+group sums the products of a group into one tap. Layer 1 lanes use broadcast
+activations, and layers 2 and 3 use one channel per lane. With a broadcast
+activation, layer 3 would need 24 group-cycles instead of 19, and the slot
+would grow to 18 cycles.
+
+Layers run one quad apart. In one slot the lanes do layer 1 of one quad,
+layer 2 of an earlier quad and layer 3 of a quad earlier still, but a lane
+never mixes two layers in one accumulation.
+
+Order of work
+~~~~~~~~~~~~~
+
+Slots are numbered in raster order within a frame, ``n = rW + c`` for input
+row ``r`` and column ``c``. Input rows run from 0 to ``H - 1``. Two flush rows
+(``r = H`` and ``H + 1``) follow at the same slot rate, with the bottom row
+replicated, then two virtual-column slots, then a drain of a few slots until
+the last quad of the frame has left the merge. Every stage works ``D`` slots
+behind the input in raster order, with the frame's linear index wrapping from
+one row to the next, so the turnaround between rows costs no slot:
+
+==========================  ==============================================
+Stage                       Works on
+==========================  ==============================================
+Column read and write       input quad ``(r, c)``
+Layer 1                     centre ``(r-1, c-1)``
+Layer 2                     centre ``(r-2, c-2)`` or later
+Layer 3 and kernel apply    the same quad, after layer 2
+Merge and output            the same quad, in raster order
+==========================  ==============================================
+
+The first two slots of each row therefore finish the previous row's last two
+columns with edge data. The exact number of slots between stages is the
+implementation's, and only the order and the rate are visible at the ports.
+The output row ``y`` leaves while input row ``y + 2`` arrives.
+
+Memories and windows
+~~~~~~~~~~~~~~~~~~~~
+
+=====================  ================  ===============================================  ==========================
+Instance               Macro             Holds                                            Access per slot
+=====================  ================  ===============================================  ==========================
+``u_raw_rows0..2``     fakeram_256x64    raw rows ``r-1`` to ``r-4`` of each column,      one read, one write
+                                         4 x 48 = 192 bits striped over three macros
+``u_feature_rows0..1`` fakeram_256x64    layer-1 rows ``y-1`` and ``y-2``, 8 x 8 bits     one read, one write each
+``u_weight_bank0..1``  fakeram7_64x256   one weight set each                              16 reads from the active
+                                                                                          bank, writes to the other
+=====================  ================  ===============================================  ==========================
+
+A raw column is read, shifted down by one row with the new quad on top, and
+written back in the same slot. Four rows of 256 quads fill the three raw
+macros exactly. Row ``r-4`` leaves the memory at that write, so the apply
+window keeps in registers the rows that kernel apply still needs.
+
+The three windows are bit-sliced register shifters:
+
+=====================  =====================================================
+Window                 Contents
+=====================  =====================================================
+``raw_window``         three columns of three rows of four UINT8 channels for
+                       layer 1 (288 bits)
+``feature_window``     three columns of three rows of eight features for
+                       layer 2 (576 bits)
+``apply_window``       the columns of rows ``y-2``, ``y`` and ``y+2`` that
+                       kernel apply will still read, as 12-bit pixels, for
+                       every slot between the column read and kernel apply
+=====================  =====================================================
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+* Slot: 504 MACs on 32 lanes need 15.75 cycles, so 16 cycles and one idle
+  lane-group cycle. A lane count ``N`` gives about 512/N cycles per quad. At
+  32 lanes one 256-bit weight word serves all lanes in a cycle, and more lanes
+  would need more than one word per cycle.
+* Raw rows: 4 rows x 48 bits x 256 columns = 49,152 bits, the three 256x64
+  macros exactly.
+* Feature rows: 2 rows x 64 bits x 256 columns, the two 256x64 macros.
+* Weight bank: 16 MAC words plus 9 parameter words of the 64.
+* Throughput: one quad every 16 cycles at 941 ps is 66.4 Mquad/s, or
+  265.7 Mpixel/s. A 4K30 frame of 3840 x 2160 pixels in stripes of 512 pixels
+  with four-pixel overlap needs about 255 Mpixel/s.
+* Frame gap: two flush rows, two virtual columns and the drain, about
+  ``(2W + 12)`` slots between the last input quad of a frame and the first of
+  the next.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========  ===========================  ============================================
+Clock       Port        Period                       Domain
+==========  ==========  ===========================  ============================================
+clk         clk         941 ps (func), 10 ns (shift)  everything but the register port's front
+cfg_clk     cfg_clk     4 ns (func), 10 ns (shift)    register port front, asynchronous to clk
+==========  ==========  ===========================  ============================================
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
+Both are active low. Each enters a ``reset_sync`` whose two flops clear
+asynchronously and release synchronously. Its output then passes two plain
+flops, so that a domain enters and leaves reset on a clock edge of its own,
+and every register of the domain clears synchronously from the last of them.
+The handshake outputs are cleared by the same signal, so the ports close on
+the same edge on which the logic behind them enters reset, and no asynchronous
+edge reaches a neighbour's synchronous input. The four flops inside the
+``reset_sync`` instances stay out of the scan chains, because no ASAP7 scan
+flop has an asynchronous clear. The interface description gives what each
+reset alone does at the ports.
+
+In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz from
+their ports. There are 16 scan chains, balanced within one flop, except chain
+15, whose head holds the configuration-domain flops behind a lockup latch. No
+chain ends on a synchronizer's first stage.
+
+Every register group with a common enable sits behind a ``clock_gate``, an
+ICG cell whose test enable is ``scan_en``. The lane array, the windows and the
+weight pipeline are gated off between frames and while the output is blocked.
+No path inside one clock is multicycle.
+
+Floorplan
+---------
+
+The die is a rectangle at 1.5:1 with its long edge north. The core is sized
+for a starting utilization of 53% of cells and macros. All three streams use
+the north edge, in the order weights, raw input and HDR output from the west,
+so the data path folds back as a U:
+
+.. code-block:: text
+
+   north pins:  wgt_*        raw_*                  hdr_*
+   +-------------+--------------------------+-----------------+
+   | weight      | front end, row sequencer | merge, tables,  |
+   | loader      |                          | HDR output      |
+   +-------------+--------------------------+                 |
+   | weight      | lane array: 32 lanes,    | kernel apply    |
+   | bank 0 (MY) | bit slices west to east, | and its tree    |
+   |             | groups stacked north     |                 |
+   | weight      |--------------------------| requantizer     |
+   | bank 1 (MY) | raw and feature windows  | apply window    |
+   | reg port    | raw0 raw1 raw2 feat0 feat1 (south row)     |
+   +-------------+--------------------------------------------+
+   west pins: reg_*, clocks, resets, scan
+
+The weight banks face east so that their 256 read pins meet the west end of
+the lanes. Each bank has 521 signal pins on one M4 side, so a channel of
+about 16 um east of the banks holds the read registers, the bank multiplexer
+and the write register. Macro pins are on M4 on one vertical side, so every
+macro is placed R0 or MY with its pin side facing a channel. Lane and window
+registers are placed by script in bit order, lane by lane, and after routing
+each stays within one row of its site.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, vertical M5
+straps (also over the macros), horizontal M6, vertical M7, and an M8 and M9
+mesh with the supply pins on M9. M7 joins M6 to M8, which are both horizontal.
