@@ -9,11 +9,10 @@ lacks, and the exposure merge blends the three exposures of each pixel into a
 20-bit linear value. The block is one flat ASAP7 macro, ``ajloun_hdr``, clocked
 at 941 ps, and it takes one quad every 16 cycles (265.7 Mpixel/s).
 
-This page defines the arithmetic bit-exactly, the order of work, the memories,
-the clocks and the floorplan. The ports, registers and the rules at the
-interfaces are in the interface description (``interface.rst``). The Python
-reference model in ``model/`` follows this page and is the golden result for
-every test.
+The ports, registers and stream rules are given in :doc:`interface`. The
+Python reference model in ``model/`` computes every output of a frame from
+this specification, and the testbench compares the block against it bit for
+bit.
 
 Frames, quads and exposures
 ---------------------------
@@ -342,8 +341,7 @@ The handshake outputs are cleared by the same signal, so the ports close on
 the same edge on which the logic behind them enters reset, and no asynchronous
 edge reaches a neighbour's synchronous input. The four flops inside the
 ``reset_sync`` instances stay out of the scan chains, because no ASAP7 scan
-flop has an asynchronous clear. The interface description gives what each
-reset alone does at the ports.
+flop has an asynchronous clear. What each reset alone does at the ports is given in :doc:`interface`.
 
 In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz from
 their ports. There are 16 scan chains, balanced within one flop, except chain

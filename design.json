@@ -1,0 +1,40 @@
+{
+  "top": "ajloun_hdr",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/ajloun_hdr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ajloun_hdr_tb",
+    "files": ["tb/ajloun_hdr_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ajloun_hdr_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_mpixel_per_s", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Use of multiple numeration systems for architecture and design of a high performance FIR filter netlist generator",
+      "High-speed parallel multiplier with square-root carry-select adder"
+    ]
+  }
+}

@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, before any RTL, by
+working concrete cases through it. A second reading added cases DR-13 to
+DR-18. Each row gives the failing case, its severity, the fix now in the
+specification, and the bench run or layout run that covers it. Bench runs are
+named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With a broadcast activation in layer 3, eight channels of 18 taps need
+       24 group-cycles, but a slot has 19, so the slot grows to 18 cycles
+       (236 Mpixel/s).
+     - serious
+     - Layers 2 and 3 take one channel per lane, and an eight-input adder per
+       group makes one tap per group-cycle. 18 of 19 group-cycles are used.
+     - ``workload``: ``FIGURE mpixel_per_s`` at least 265, every beat
+       bit-exact.
+   * - DR-2
+     - In back-to-back frames the next frame's first quad enters while the
+       last quads of the old one are still in the pipeline, so banks and gains
+       switch under them. A last frame with no successor never leaves the
+       pipeline once the block gates off.
+     - serious
+     - Two virtual-column slots and a drain end every frame. The swap, the
+       parameter and table switch and the bias copy happen at the next frame
+       start, after the drain.
+     - ``frames``: back-to-back frames with a new set and new gains between
+       them, and a single frame whose last beat carries ``hdr_tlast``.
+   * - DR-3
+     - Swapping whenever the inactive bank holds a complete set swaps back to
+       the first set at the third frame.
+     - serious
+     - A pending flag, set by a complete set and cleared by a swap or by the
+       first beat of a new set. Banks swap only when it is set.
+     - ``frames``: three frames with a second set loaded after the first.
+   * - DR-4
+     - Replicating the edge quad takes a quad of the other color, so kernel
+       apply mixes colors at every stripe edge. A model written from the same
+       rule would agree with the RTL.
+     - serious
+     - Kernel apply replaces an outside neighbour by the nearest index of the
+       same parity. The network keeps replication. Stripes are at least
+       2 x 2 quads.
+     - ``edges``: distinct colors at all four edges, a 2-quad-wide stripe and
+       a 2-row frame. Model tests on the edge rules.
+   * - DR-5
+     - Refusing merge-table writes during a frame makes every write fail with
+       back-to-back frames.
+     - minor
+     - Frame registers and both tables have pending copies, made active by
+       ``COMMIT`` at the next frame start.
+     - ``frames`` and ``registers``: a table and gain change between frames.
+   * - DR-6
+     - M6 and M8 are both horizontal, so M6 straps never meet the M8 and M9
+       mesh, and the supply pins on M9 do not reach the rails.
+     - serious
+     - Vertical M7 straps join M6 and M8, with via cut pitches that meet the
+       spacing rules.
+     - ``check_power_grid`` at the floorplan. Grid and IR drop at SS in the
+       full sign-off run (not yet run).
+   * - DR-7
+     - With synchronous clears alone, the handshake outputs stay high for one
+       to three edges after ``rst_n`` falls, so beats are accepted while the
+       logic is in reset and lost.
+     - serious
+     - The handshake outputs are cleared by the same synchronous reset as the
+       logic behind them, so a port closes on the edge on which its logic
+       enters reset (see DR-14).
+     - ``core_reset`` and ``cfg_reset``: each reset alone in mid-traffic,
+       with a beat offered at every edge and an access in the first cycle
+       after reset.
+   * - DR-8
+     - Each weight bank has 521 pins on one M4 side, and the lanes were drawn
+       right against the banks. Both banks face one way, and the south row
+       has an odd macro.
+     - serious
+     - A channel of about 16 um east of the banks for the read and write
+       registers and the bank multiplexer. Every pin side faces a channel.
+     - Global-route overflow and the congestion map at the banks (not yet
+       run).
+   * - DR-9
+     - Every SRAM input needs 25 to 45 ps of hold at FF, about 4,500 buffers
+       on 898 pins, which takes the whole buffer allowance.
+     - minor
+     - The placed estimate is 50,000 to 53,000 cells.
+     - Cell counts at synthesis and after hold repair, in ``runs/``.
+   * - DR-10
+     - The 1.5:1 ratio was applied to the core, so the die with its margins
+       is 1.486:1.
+     - minor
+     - The die is 1.5:1 and the core is derived from it.
+     - The floorplan check in CI.
+   * - DR-11
+     - With ``hdr_tready`` registered at the pin, the output register cannot
+       load the next beat in the cycle after a transfer, so a beat is sent
+       twice or lost.
+     - serious
+     - ``hdr_tready`` drives the output register's load enable directly, the
+       one port that is not registered.
+     - ``backpressure``: one-cycle ready pulses, long holds and random ready.
+   * - DR-12
+     - A core reset just after the core raises the register acknowledge
+       clears the read data while the acknowledge crosses, so a read returns
+       a wrong value and a write lands by chance.
+     - serious
+     - The core side of the handshake is cleared only once the synchronized
+       request is low.
+     - ``reg_reset_phases``: a core reset in each phase of the handshake, for
+       a read and a write.
+   * - DR-13
+     - A second weight set starts before the first frame. Its first beat
+       clears the pending flag, so no swap happens, and the first frame runs
+       on the never-loaded bank 0 because some bank once held a set.
+     - serious
+     - Completeness is kept for each bank. After the swap decision a frame
+       starts only if the active bank holds a complete set, and otherwise
+       waits until a set has been swapped in.
+     - ``weights``: a second set started before the first frame.
+   * - DR-14
+     - The reset synchronizer's asynchronous assertion gates the handshake
+       outputs at any time, so ``wgt_tready`` or ``reg_ack`` can change
+       inside the neighbour's setup window. Timing and zero-delay simulation
+       cannot show it.
+     - serious
+     - Two plain flops follow each reset synchronizer. Ports and logic enter
+       reset together on a clock edge of their own domain.
+     - ``core_reset`` and ``cfg_reset``. Constraints time the handshake
+       outputs as ordinary registered outputs.
+   * - DR-15
+     - The black level is subtracted after interpolation. Taps that do not sum
+       to exactly 1.0 leave a residue in black areas that varies from quad to
+       quad, and a model written from the same plan agrees.
+     - serious
+     - The black level is subtracted once, as a quad enters, clamped at zero.
+       The merge no longer subtracts it.
+     - Model tests with black areas and taps that do not sum to 1.0.
+       ``edges`` and ``frames`` with a black level above some pixels.
+   * - DR-16
+     - Padding of layer 2 was open. Features outside the stripe cannot be
+       computed at the side edges, and at the bottom a recomputed row differs
+       from a copied one.
+     - minor
+     - Each layer replicates its own input at all four edges. Features
+       outside the stripe are never computed.
+     - Model tests on the network edge rule. ``edges``.
+   * - DR-17
+     - After a core reset in mid-frame the source keeps sending the old frame,
+       and the plan did not say what happens to quads without ``raw_tuser``.
+     - serious
+     - While no frame is active, quads without ``raw_tuser`` are accepted and
+       discarded (``RAW_DISCARD``). A quad with it is held until a frame can
+       start.
+     - ``core_reset`` and ``stream_errors``.
+   * - DR-18
+     - The frame boundary was undefined while idle, so updates written in
+       blanking could apply a frame late.
+     - serious
+     - The boundary is the start of each frame, the first after reset
+       included. Pending weights and committed registers apply when the
+       ``raw_tuser`` quad is waiting, before it is taken.
+     - ``registers`` and ``frames``: updates written while idle apply to the
+       next frame.
