@@ -1,0 +1,302 @@
+// Stream front end
+
+module stream_frontend #(
+  parameter int OUTPUT_DEPTH = 2
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  // raw input pins
+  input  logic [47:0] raw_tdata,
+  input  logic        raw_tlast,
+  input  logic        raw_tuser,
+  input  logic        raw_tvalid,
+  output logic        raw_tready,
+
+  // active frame registers
+  input  logic [11:0] black_level,
+  input  logic [8:0]  frame_width,
+  input  logic [11:0] frame_height,
+
+  // quad queue head towards row_sequencer
+  output logic        quad_valid,
+  output logic [47:0] quad,
+  output logic        quad_first,
+  input  logic        quad_take,
+  input  logic        take_first,
+  input  logic        take_last,
+  input  logic        frame_active,
+  input  logic        frame_start,
+
+  // output reservations
+  input  logic        output_reserve,
+  output logic        output_room,
+
+  // merged quads
+  input  logic        hdr_valid,
+  input  logic [79:0] hdr_quad,
+  output logic        frame_done,
+
+  // HDR output pins
+  output logic [79:0] hdr_tdata,
+  output logic        hdr_tlast,
+  output logic        hdr_tuser,
+  output logic        hdr_tvalid,
+  input  logic        hdr_tready,
+
+  // events
+  output logic        event_raw_framing_error,
+  output logic        event_raw_discard
+);
+
+  localparam int QUEUE_DEPTH = 2;
+  localparam int OUTPUT_SLOTS = OUTPUT_DEPTH + 1;
+  localparam int OUTPUT_POINTER = $clog2(OUTPUT_DEPTH);
+  localparam int RESERVE_WIDTH = $clog2(OUTPUT_SLOTS + 1);
+
+  // Raw pin registers
+
+  logic [47:0] pin_data_q;
+  logic        pin_last_q;
+  logic        pin_user_q;
+  logic        pin_valid_q;
+  logic        raw_ready_q;
+
+  // Capture the data pins on every edge so that nothing but a flop sits
+  // behind them; pin_valid_q says whether the capture was a transfer.
+  always_ff @(posedge clk) begin
+    pin_data_q <= raw_tdata;
+    pin_last_q <= raw_tlast;
+    pin_user_q <= raw_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pin_valid_q <= 1'b0;
+    end else begin
+      pin_valid_q <= raw_tvalid & raw_ready_q;
+    end
+  end
+
+  // Skid queue
+
+  logic [49:0] queue [QUEUE_DEPTH];
+  logic        queue_write_pointer_q;
+  logic        queue_read_pointer_q;
+  logic [1:0]  queue_count_q;
+  logic        queue_pop;
+  logic        discard;
+  logic [49:0] head;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic        entry_clk;
+    logic        entry_load;
+    logic [49:0] entry_q;
+
+    assign entry_load = pin_valid_q & (queue_write_pointer_q == entry);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {pin_user_q, pin_last_q, pin_data_q};
+    end
+
+    assign queue[entry] = entry_q;
+  end
+
+  assign head = queue[queue_read_pointer_q];
+  assign quad_valid = queue_count_q != 2'd0;
+  assign quad_first = head[49];
+
+  // Drop a quad without raw_tuser while no frame runs
+  assign discard = quad_valid & ~head[49] & ~frame_active;
+  assign queue_pop = quad_take | discard;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_write_pointer_q <= 1'b0;
+      queue_read_pointer_q <= 1'b0;
+      queue_count_q <= 2'd0;
+    end else begin
+      if (pin_valid_q) begin
+        queue_write_pointer_q <= ~queue_write_pointer_q;
+      end
+      if (queue_pop) begin
+        queue_read_pointer_q <= ~queue_read_pointer_q;
+      end
+      queue_count_q <= queue_count_q + 2'(pin_valid_q) - 2'(queue_pop);
+    end
+  end
+
+  // Ready for the next cycle only if a beat taken now still fits. A
+  // transfer is assumed whenever ready is high, which keeps raw_tvalid
+  // out of this flop.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      raw_ready_q <= 1'b1;
+    end else begin
+      raw_ready_q <= ({1'b0, queue_count_q} + 3'(pin_valid_q) + 3'(raw_ready_q)) <= (3'd1 + 3'(queue_pop));
+    end
+  end
+
+  assign raw_tready = raw_ready_q;
+
+  // Subtract the black level
+  for (genvar pixel = 0; pixel < 4; pixel++) begin : g_black
+    logic [12:0] difference;
+
+    assign difference = {1'b0, head[12*pixel +: 12]} - {1'b0, black_level};
+    assign quad[12*pixel +: 12] = difference[12] ? 12'd0 : difference[11:0];
+  end
+
+  // Check framing and report discards
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_raw_framing_error <= 1'b0;
+      event_raw_discard <= 1'b0;
+    end else begin
+      event_raw_framing_error <= quad_take & ((head[49] & ~take_first) | (head[48] ^ take_last));
+      event_raw_discard <= discard;
+    end
+  end
+
+  // Output position
+
+  logic [8:0]  output_column_q;
+  logic [11:0] output_row_q;
+  logic        output_first_q;
+  logic        output_row_end;
+  logic        output_frame_end;
+
+  assign output_row_end = output_column_q == frame_width - 9'd1;
+  assign output_frame_end = output_row_end & (output_row_q == frame_height - 12'd1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_column_q <= '0;
+      output_row_q <= '0;
+      output_first_q <= 1'b1;
+      frame_done <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        output_column_q <= '0;
+        output_row_q <= '0;
+        output_first_q <= 1'b1;
+      end else if (hdr_valid) begin
+        output_first_q <= 1'b0;
+        if (output_row_end) begin
+          output_column_q <= '0;
+          output_row_q <= output_row_q + 12'd1;
+        end else begin
+          output_column_q <= output_column_q + 9'd1;
+        end
+      end
+      frame_done <= hdr_valid & output_frame_end;
+    end
+  end
+
+  // Output FIFO
+
+  logic [81:0]               fifo [OUTPUT_DEPTH];
+  logic [OUTPUT_POINTER-1:0] fifo_write_pointer_q;
+  logic [OUTPUT_POINTER-1:0] fifo_read_pointer_q;
+  logic [OUTPUT_POINTER:0]   fifo_count_q;
+  logic                      fifo_pop;
+  logic                      output_valid_q;
+  logic                      output_load;
+
+  for (genvar entry = 0; entry < OUTPUT_DEPTH; entry++) begin : g_fifo
+    logic        entry_clk;
+    logic        entry_load;
+    logic [81:0] entry_q;
+
+    assign entry_load = hdr_valid & (fifo_write_pointer_q == OUTPUT_POINTER'(entry));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {output_first_q, output_row_end, hdr_quad};
+    end
+
+    assign fifo[entry] = entry_q;
+  end
+
+  // hdr_tready reaches the load enable without a pin register, so a new
+  // beat can follow in the cycle after a transfer.
+  assign output_load = (fifo_count_q != '0) & (~output_valid_q | hdr_tready);
+  assign fifo_pop = output_load;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fifo_write_pointer_q <= '0;
+      fifo_read_pointer_q <= '0;
+      fifo_count_q <= '0;
+    end else begin
+      if (hdr_valid) begin
+        fifo_write_pointer_q <= (fifo_write_pointer_q == OUTPUT_POINTER'(OUTPUT_DEPTH - 1)) ? '0 : fifo_write_pointer_q + 1'b1;
+      end
+      if (fifo_pop) begin
+        fifo_read_pointer_q <= (fifo_read_pointer_q == OUTPUT_POINTER'(OUTPUT_DEPTH - 1)) ? '0 : fifo_read_pointer_q + 1'b1;
+      end
+      fifo_count_q <= fifo_count_q + (OUTPUT_POINTER + 1)'(hdr_valid) - (OUTPUT_POINTER + 1)'(fifo_pop);
+    end
+  end
+
+  // HDR output register
+
+  logic output_clk;
+  logic [81:0] output_q;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_q <= fifo[fifo_read_pointer_q];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_valid_q <= 1'b0;
+    end else if (~output_valid_q | hdr_tready) begin
+      output_valid_q <= fifo_count_q != '0;
+    end
+  end
+
+  assign hdr_tdata = output_q[79:0];
+  assign hdr_tlast = output_q[80];
+  assign hdr_tuser = output_q[81];
+  assign hdr_tvalid = output_valid_q;
+
+  // Reserve an output place for every slot that will merge a quad, and
+  // free it when the beat leaves the block
+  logic [RESERVE_WIDTH-1:0] reserved_q;
+  logic                     output_sent;
+
+  assign output_sent = output_valid_q & hdr_tready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved_q <= '0;
+    end else begin
+      reserved_q <= reserved_q + RESERVE_WIDTH'(output_reserve) - RESERVE_WIDTH'(output_sent);
+    end
+  end
+
+  assign output_room = reserved_q < RESERVE_WIDTH'(OUTPUT_SLOTS);
+
+endmodule
