@@ -396,7 +396,16 @@ def levels():
 def noise():
     case = Case("noise", 110)
     rng = case.rng
-    first = case.add_set(raw_weights(rng), junk=True)
+    weights = raw_weights(rng)
+
+    # Give kernel A taps that often land on negative halves
+    for t in range(9):
+        weights.w3[t] = [0] * model.FEATURES
+        weights.w3[t][rng.randrange(model.FEATURES)] = rng.choice((-1, 1))
+        weights.bias[16 + t] = rng.randint(-100, 100)
+        weights.multiplier[16 + t] = 1
+        weights.shift[16 + t] = 1
+    first = case.add_set(weights, junk=True)
     tables = [rng.randint(0, 255) for _ in range(64)], [rng.randint(0, 255) for _ in range(64)]
     gains = (rng.randint(0, 4095), 4095, 0)
     frame = [[tuple(rng.randint(0, model.PIXEL_MAX) for _ in range(4)) for _ in range(24)] for _ in range(5)]
@@ -408,11 +417,11 @@ def noise():
 CASES = (workload, back_to_back, three_frames, narrow, two_rows, edge_colors, phases, small, levels, noise)
 
 
-def main():
-    root = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
+def main(arguments):
+    root = arguments[0] if arguments else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
     for build in CASES:
         build().save(root)
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1:])
