@@ -307,6 +307,16 @@ class FrameRules(unittest.TestCase):
         self.assertEqual(block.read(0x02), (0, 0))
         self.assertEqual(block.read(0x08), (256, 0))
 
+    # Fails when reg_irq ignores IRQ_ENABLE
+    def test_interrupt_level(self):
+        block = model.Block()
+        block.raw_quad(0, 0, 0)
+        self.assertFalse(block.irq())
+        block.write(0x04, model.RAW_DISCARD)
+        self.assertTrue(block.irq())
+        block.write(0x03, model.RAW_DISCARD)
+        self.assertFalse(block.irq())
+
     # Fails when an out-of-range write is stored
     def test_refused_accesses(self):
         block = model.Block()
