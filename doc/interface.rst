@@ -63,8 +63,9 @@ or with ``raw_tlast`` set anywhere else or missing at the end of a row, sets
 ``RAW_FRAMING_ERROR``. The block still counts the quad by position, so a
 framing error never changes how many quads a frame takes.
 
-While no frame is active, a quad without ``raw_tuser`` is accepted and
-discarded, and sets ``RAW_DISCARD``. This holds before any weights are loaded,
+A quad that arrives after the last quad of a frame is held until the frame
+has drained and ``FRAME_ACTIVE`` is 0. While no frame is active, a quad
+without ``raw_tuser`` is accepted and discarded, and sets ``RAW_DISCARD``. This holds before any weights are loaded,
 and lets the stream realign after a core reset in the middle of a frame. A
 quad with ``raw_tuser`` is held (``raw_tready`` low) until a frame can start.
 
@@ -109,6 +110,8 @@ A weight set is 256 beats, the last with ``wgt_tlast``, and is written into
 the inactive bank (the one the network does not read). ``wgt_tready`` is 1
 except during reset and during the one cycle of a bank swap.
 
+* The first beat after reset, and the first beat after a beat with
+  ``wgt_tlast``, start a set.
 * The first beat of a set clears the pending flag and marks the inactive bank
   as not holding a complete set.
 * A set whose 256th beat carries ``wgt_tlast`` is complete: the inactive bank
@@ -133,8 +136,10 @@ each direction.
 
 An access to an address that is not listed, a write to a read-only register
 and a write of a value outside a field's range are refused: ``reg_err`` is 1,
-the register keeps its value and a read returns 0. Bits not listed read as 0
-and ignore writes.
+the register keeps its value and a read returns 0. A field's value is taken
+from its listed bits alone before its range is checked, so bits not listed
+are ignored on a write and read as 0. ``reg_rdata`` is 0 when a write is
+acknowledged.
 
 Registers
 ~~~~~~~~~
@@ -206,7 +211,8 @@ edge after it rises. From the edge on which it enters reset, ``raw_tready``,
 ``wgt_tready`` and ``hdr_tvalid`` are 0 until the edge on which it leaves. It
 clears the register file to its reset values, the frame state, the output
 buffer and the state of both weight banks, so no bank holds a complete set
-afterwards. A frame in progress is lost, and the source must start again with
+afterwards. The merge tables keep no defined contents through a core reset,
+so both must be written again before the next ``COMMIT``. A frame in progress is lost, and the source must start again with
 a quad that has ``raw_tuser``. Quads offered without it are discarded. In the
 first cycle after reset ends the ports may accept a transfer.
 

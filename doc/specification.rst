@@ -115,9 +115,10 @@ In quad Bayer the nearest quads of the same color are two quads away, so
 kernel apply reads the nine quads at ``(y+dy, x+dx)`` for ``dy, dx`` in
 {-2, 0, 2}, with tap position ``k = 3(dy/2+1) + (dx/2+1)``. A neighbour outside
 the stripe is replaced, along each axis separately, by the centre quad's row
-or column. This is the nearest index of the same parity (-1 becomes 1 and -2
-becomes 0, measured from the centre), so colors never mix. Replicating the edge
-quad, as the network does, would take the other color.
+or column. Column -1 thus becomes 1, -2 becomes 0, ``W`` becomes ``W - 2`` and
+``W + 1`` becomes ``W - 1``, and rows alike. This is the nearest index of the
+same parity, so colors never mix. Replicating the edge quad, as the network
+does, would take the other color.
 
 From each of the nine quads, the exposure sample for exposure ``t`` is taken
 as
@@ -153,7 +154,7 @@ long exposure by its gain, a 12-bit unsigned value with four fraction bits
 
 .. code-block:: text
 
-   lin[e] = min(rshift(V[e] * G[e], 4), 2^20 - 1)
+   lin[e] = rshift(V[e] * G[e], 4)
 
 The two blends use weights from two 64-entry tables, indexed by the top six
 bits of the long and of the medium value. A table entry is eight bits, and
@@ -164,7 +165,11 @@ values above 128 act as 128.
    wA  = min(TABLE_A[V[0] >> 6], 128)
    m   = rshift(wA * lin[0] + (128 - wA) * lin[1], 7)
    wB  = min(TABLE_B[V[1] >> 6], 128)
-   hdr = min(rshift(wB * m + (128 - wB) * lin[2], 7), 2^20 - 1)
+   hdr = rshift(wB * m + (128 - wB) * lin[2], 7)
+
+The largest ``lin`` is ``rshift(4095 x 4095, 4) = 1,048,064``, and both
+blends are weighted means of such values, so every result fits in 20 bits
+and the merge needs no clamp.
 
 The output quad carries ``hdr`` of pixel ``i`` in ``hdr_tdata[20i+19:20i]``.
 
@@ -229,8 +234,8 @@ Cycle       Groups        Activation                        Weight in word ``c``
 12 to 15    all           ``g[j]``                          ``W3[3 + 4(c-12) + g][j]``
 ==========  ============  ================================  ============================
 
-In cycle 15 group 3 would take tap 18, which does not exist: its weight byte
-is zero and its product is discarded. So 504 of the 512 lane-cycles carry
+In cycle 15 group 3 would take tap 18, which does not exist. Its weight
+bytes in word 15 are ignored and its product is discarded. So 504 of the 512 lane-cycles carry
 work. The byte layout of words 0 to 15 follows directly from this table.
 
 Layer 1 leaves, in lane ``(g, j)``, the part of ``acc1[j]`` that comes from

@@ -1,0 +1,26 @@
+# Ajloun-HDR
+
+SHELL := /bin/bash
+PYTHON ?= python3
+CONFIG := signoff/ajloun_hdr.toml
+
+.PHONY: all test ci bench model-test cases signoff-early check-floorplan
+
+all: place
+
+# Run the CI checks
+ci test: model-test bench place signoff-early check-floorplan
+
+# Check the model on hand-worked cases
+model-test:
+	$(PYTHON) tests/test_model.py
+
+# Rebuild the test vectors from the model
+cases:
+	$(PYTHON) model/make_cases.py tests/cases
+
+# Run the testbench through signoff
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+include flow/flow.mk
