@@ -23,4 +23,4 @@ cases:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
-include flow/flow.mk
+-include flow/flow.mk
