@@ -37,7 +37,6 @@ module row_sequencer (
   output logic         slot_run,
   output logic [3:0]   slot_cycle,
   output logic         slot_start,
-  output logic         slot_continue,
   output logic [12:0]  slot_row,
   output logic [8:0]   slot_col,
 
@@ -71,7 +70,6 @@ module row_sequencer (
     COPY,
     COPY_WAIT,
     START,
-    LEAD,
     RUN,
     WAIT,
     FINISH
@@ -170,7 +168,7 @@ module row_sequencer (
   endfunction
 
   // Look two stages ahead. Positions change only at a slot end or a frame
-  // start, at least twelve cycles before either register is read.
+  // start, at least eleven cycles before either register is read.
   assign advanced = advance(position_q, width_last_q);
   assign next_flags = classify(next_position_q, width_last_q, height_last_q);
 
@@ -223,17 +221,11 @@ module row_sequencer (
           end
         end
         START: begin
-          state_q <= LEAD;
-          cycle_q <= 4'd12;
+          state_q <= RUN;
+          cycle_q <= 4'd0;
           first_slot_q <= 1'b1;
           done_seen_q <= 1'b0;
           frame_active <= 1'b1;
-        end
-        LEAD: begin
-          cycle_q <= cycle_q + 4'd1;
-          if (cycle_q == 4'd15) begin
-            state_q <= RUN;
-          end
         end
         RUN: begin
           cycle_q <= cycle_q + 4'd1;
@@ -253,8 +245,7 @@ module row_sequencer (
         end
         WAIT: begin
           if (pending_ready) begin
-            state_q <= LEAD;
-            cycle_q <= 4'd12;
+            state_q <= RUN;
           end
         end
         FINISH: begin
@@ -284,7 +275,6 @@ module row_sequencer (
   assign slot_run = state_q == RUN;
   assign slot_cycle = cycle_q;
   assign slot_start = slot_run & (cycle_q == 4'd0);
-  assign slot_continue = (state_q == LEAD) | (slot_run & continue_q & (cycle_q >= 4'd12));
   assign slot_row = position_q.row;
   assign slot_col = position_q.column;
 

@@ -1,7 +1,7 @@
 // Stream front end
 
 module stream_frontend #(
-  parameter int OUTPUT_DEPTH = 2
+  parameter int OUTPUT_DEPTH = 1
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -52,7 +52,7 @@ module stream_frontend #(
 
   localparam int QUEUE_DEPTH = 2;
   localparam int OUTPUT_SLOTS = OUTPUT_DEPTH + 1;
-  localparam int OUTPUT_POINTER = $clog2(OUTPUT_DEPTH);
+  localparam int OUTPUT_POINTER = (OUTPUT_DEPTH > 1) ? $clog2(OUTPUT_DEPTH) : 1;
   localparam int RESERVE_WIDTH = $clog2(OUTPUT_SLOTS + 1);
 
   // Raw pin registers
@@ -282,8 +282,10 @@ module stream_frontend #(
   assign hdr_tuser = output_q[81];
   assign hdr_tvalid = output_valid_q;
 
-  // Reserve an output place for every slot that will merge a quad, and
-  // free it when the beat leaves the block
+  // Reserve an output place for every slot that will merge a quad, and free
+  // it when the beat leaves the block. A quad reaches hdr_valid 21 cycles
+  // after kernel_apply starts, so one FIFO entry beside the output register
+  // keeps slots back to back.
   logic [RESERVE_WIDTH-1:0] reserved_q;
   logic                     output_sent;
 
