@@ -1,0 +1,157 @@
+Verification
+============
+
+The top-level testbench, ``tb/ajloun_hdr_tb.sv``, was written from the
+specification and the interface description alone. It knows the design only
+by its ports. It drives the raw and weight streams and the register port,
+takes the HDR stream, and compares every output quad bit for bit with the
+vectors that the reference model writes into ``tests/cases/``. At every clock
+edge it also checks the handshake and reset rules at the ports. The run is
+chosen with ``+test=NAME``, and ``+seed=N`` sets the bench's own random
+generator, which gate-level runs cannot reseed.
+
+Running the bench
+-----------------
+
+``make bench`` builds the bench with Verilator and runs all twelve runs
+through the sign-off command. To run one of them by hand while you debug, you
+can build it yourself (add the ASAP7 sequential cell model and
+``fakeram_256x64.v`` from the platform for the clock gates and the SRAMs):
+
+.. code-block:: text
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 \
+       --top-module ajloun_hdr_tb <design.json files> tb/ajloun_hdr_tb.sv \
+       --Mdir build/tb/obj -o tb
+   build/tb/obj/tb +test=core_reset +period_ns=0.941
+
+A run prints its steps as it goes. Every failed check prints one ``ERROR``
+line with the simulation time, and an output mismatch names the frame, the
+quad position and both values. The last line is ``BENCH PASS`` or
+``BENCH FAIL``. A run stops after 200 errors, and a watchdog ends it after
+400,000 core cycles.
+
+The core clock takes its period from ``+period_ns`` (941 ps by default). The
+configuration clock runs at 4 ns with its first edge 1.377 ns into the run, so
+its edges drift through every phase of the core clock.
+
+Checks at every edge
+--------------------
+
+======================================  ==================================================
+Rule                                    How it is checked
+======================================  ==================================================
+Output data bit-exact                   Each HDR transfer is compared with the next
+                                        expected quad, with ``hdr_tuser`` and
+                                        ``hdr_tlast``. A beat with none expected fails,
+                                        so a repeated beat shows, and a missing one is
+                                        found when the run ends with quads still expected.
+Output stable while not accepted        Once ``hdr_tvalid`` is 1 without ``hdr_tready``,
+                                        the next edge must show the same beat.
+No transfer in reset                    From the fourth ``clk`` edge after ``rst_n``
+                                        falls to the fourth after it rises, a raw or
+                                        weight transfer or ``hdr_tvalid`` fails.
+Weight port open after reset            ``wgt_tready`` must be 1 at the sixth edge after
+                                        ``rst_n`` rises.
+Register outputs in reset               From the fourth ``cfg_clk`` edge after
+                                        ``cfg_rst_n`` falls to the fourth after it rises,
+                                        ``reg_ack``, ``reg_err``, ``reg_rdata`` and
+                                        ``reg_irq`` must be 0.
+Four-phase handshake                    ``reg_ack`` rises only with ``reg_req`` and falls
+                                        only after it. ``reg_rdata`` and ``reg_err`` hold
+                                        while ``reg_ack`` is 1, and ``reg_rdata`` is 0 on
+                                        a write's acknowledge.
+======================================  ==================================================
+
+The sources present a beat until it is taken and drive random data while
+``tvalid`` is 0, so logic that samples data without ``tvalid`` shows as a
+mismatch. Output checks start only once the first reset has acted.
+
+Runs
+----
+
+Each run programs the registers and tables of a frame, writing only what
+differs from the pending copy, and sets ``COMMIT``. A frame's raw quads and
+its expected output are queued together, and the run waits for the output
+with a time limit.
+
+==================  ===================================================  ===============  ==================================
+Run                 What it does                                         Review rows      Interface rules
+==================  ===================================================  ===============  ==================================
+``workload``        One 256 by 4 frame with the input never starved      DR-1             Output rate, frame flags
+                    and the output never blocked. Prints
+                    ``FIGURE mpixel_per_s`` from the first to the last
+                    output beat and ``FIGURE cycles`` from the first
+                    input quad to the last output beat, and fails if
+                    two output beats are more than 16 cycles apart.
+``back_pressure``   The ``phases`` and ``three_frames`` cases with       DR-11            Output hold rule, no beat lost
+                    random gaps in both input streams and a ready                         or repeated, rate limits
+                    pattern that switches between random ready,
+                    one-cycle pulses, long holds and steady ready.
+``back_to_back``    A 32 by 16 frame on set 0. While it runs, set 1,     DR-2, DR-5,      Frame start order, commit,
+                    new gains, black level, phase and both tables are    DR-18            pending copies
+                    written and committed, and the next frame is
+                    queued behind it. Checks ``COMMIT`` before and
+                    after, ``FRAME_COUNT`` and ``IRQ_STATUS``.
+``weight_swap``     Set A, a frame, set B loaded during that frame,      DR-3             Pending flag, bank swap
+                    then two frames that must both run on B. Checks
+                    ``STATUS`` with B pending and after the swaps.
+``edges``           A 2-quad-wide stripe, a 2-row frame, distinct        DR-4, DR-15,     Edge rules of both kinds
+                    values at all four edges and corners, and every      DR-16
+                    zigzag phase with pixels below the black level.
+``levels``          Black level above many pixels, all-zero and          DR-15            Arithmetic limits
+                    all-4095 frames, saturated long and medium
+                    exposures, and random data that reaches both
+                    limits of every layer and of kernel apply.
+``core_reset``      ``rst_n`` alone in mid-frame with a beat held at     DR-7, DR-14,     Core reset at the ports,
+                    the output and every port offered a transfer at      DR-17            discard after reset, access
+                    every edge. A register read issued in the reset                       during reset
+                    must return the reset value, the rest of the old
+                    frame must be discarded, and a set whose first
+                    beat meets the first cycle after reset must run
+                    the next frame bit-exact. A second reset with a
+                    frame start waiting must not take that quad.
+``config_reset``    ``cfg_rst_n`` alone during a read while two frames   DR-7, DR-14      Configuration reset at the
+                    run. The frames and the core registers must be                        ports, abandoned access
+                    unaffected, and ``reg_irq`` must come back. A
+                    write held through the reset, and a sweep of the
+                    reset over 16 points of a read and a write, must
+                    all end with the right value.
+``handshake_reset`` ``rst_n`` at 20 points from before the request to    DR-12            Core reset and an access in
+                    after the acknowledge has fallen, for a read and                      flight
+                    for a write of ``FRAME_HEIGHT``. The value must be
+                    the pre-reset one or the reset one, never a mix.
+                    An access acknowledged before the reset must give
+                    the pre-reset result, and one issued in the reset
+                    must be served after it.
+``weight_rules``    Short and long sets, a cut set that clears the       DR-3, DR-13      Every weight-set rule and the
+                    pending flag, a set that overwrites a pending one,                    set completion meeting a frame
+                    and a second set started before the first frame,                      start
+                    which must hold that frame. Then the last beat of
+                    a set is swept over 10 points around a frame
+                    start. That frame may run on either set but never
+                    a mix, and the next frame must run on the new one.
+``registers``       Reset values, every field, refused accesses          DR-5, DR-18      Register map, refusals, W1C,
+                    (unlisted addresses, read-only writes, values out                     interrupt level, commit
+                    of range), ignored bits, all 128 table entries,
+                    W1C and the interrupt level, an event against its
+                    clear, ``ENABLE`` holding a frame, ``COMMIT``
+                    standing through a write of 0, updates without a
+                    commit, and a commit written while idle.
+``stream_errors``   Stray quads before any frame and between frames,     DR-17            Framing errors, discard
+                    a second ``raw_tuser``, a ``raw_tlast`` on the
+                    wrong column and two missing ones. Every frame
+                    must still be bit-exact.
+==================  ===================================================  ===============  ==================================
+
+DR-6, DR-8, DR-9 and DR-10 concern the layout and are covered by the flow's
+runs, not by the testbench.
+
+What is not covered
+-------------------
+
+Scan shift is not simulated by this bench. ``FRAME_COUNT`` is never taken
+through its wrap at 65,536 frames, and frame heights above 16 rows and widths
+between 32 and 256 other than the workload's are not run, to keep all runs
+within the bench's time budget. Every run keeps ``cfg_clk`` at the specified
+4 ns, so a configuration clock faster than the core clock is not exercised.
