@@ -116,7 +116,7 @@ module register_port (
   logic        read_only;
   logic        error;
   logic [31:0] read_value;
-  logic        register_write;
+  logic        write_access;
   logic [4:0]  irq_events;
   logic [4:0]  irq_clear;
 
@@ -313,8 +313,11 @@ module register_port (
     end
   end
 
+  // Refuse unlisted addresses, read-only writes and values out of range
   assign error = ~known | (write_q & (read_only | |(field_hit & field_range_error)));
-  assign register_write = access & write_q & ~error;
+
+  // The write enables leave out the error term, because a writable register refuses a write only on its range.
+  assign write_access = access & write_q;
 
   // Hold the result until the request falls
   clock_gate u_result_gate (
@@ -338,7 +341,7 @@ module register_port (
   always_ff @(posedge clk) begin
     if (reset) begin
       enable_q <= 1'b0;
-    end else if (register_write && address_q == 8'h01) begin
+    end else if (write_access && address_q == 8'h01) begin
       enable_q <= wdata_q[0];
     end
   end
@@ -347,7 +350,7 @@ module register_port (
   always_ff @(posedge clk) begin
     if (reset) begin
       commit_q <= 1'b0;
-    end else if (register_write && address_q == 8'h01 && wdata_q[1]) begin
+    end else if (write_access && address_q == 8'h01 && wdata_q[1]) begin
       commit_q <= 1'b1;
     end else if (commit_apply) begin
       commit_q <= 1'b0;
@@ -359,7 +362,7 @@ module register_port (
 
   // Interrupts
   assign irq_events = {event_raw_discard, event_raw_framing_error, event_set_length_error, event_set_loaded, event_frame_done};
-  assign irq_clear = (register_write && address_q == 8'h03) ? wdata_q[4:0] : 5'b0;
+  assign irq_clear = (write_access && address_q == 8'h03) ? wdata_q[4:0] : 5'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -372,7 +375,7 @@ module register_port (
   always_ff @(posedge clk) begin
     if (reset) begin
       irq_enable_q <= '0;
-    end else if (register_write && address_q == 8'h04) begin
+    end else if (write_access && address_q == 8'h04) begin
       irq_enable_q <= wdata_q[4:0];
     end
   end
@@ -426,7 +429,7 @@ module register_port (
 
     assign written_value = wdata_q[WIDTH-1:0];
     assign field_range_error[field] = 12'(written_value) < FIELD_MIN[field] || 12'(written_value) > FIELD_MAX[field];
-    assign field_write[field] = register_write & field_hit[field];
+    assign field_write[field] = write_access & field_hit[field] & ~field_range_error[field];
 
     clock_gate u_pending_gate (
       .clk         (clk),
@@ -464,7 +467,7 @@ module register_port (
   assign gain_short = active_value[6];
 
   // Merge table ports
-  assign table_write = register_write & table_hit;
+  assign table_write = write_access & table_hit;
   assign table_select = address_q[7];
   assign table_index = address_q[5:0];
   assign table_wdata = wdata_q[7:0];
