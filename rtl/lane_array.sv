@@ -11,6 +11,7 @@ module lane_array (
   input  logic [31:0]  raw_activation,
   input  logic [255:0] feature_activation,
   input  logic [63:0]  layer2_activation,
+  output logic [511:0] products,
   output logic [767:0] accumulators
 );
 
@@ -68,6 +69,7 @@ module lane_array (
       .accumulate_first  (accumulate_first[GROUP]),
       .weight_in         (distribution[GROUP][8*CHANNEL +: 8]),
       .activation_in     (activation),
+      .product           (products[16*lane +: 16]),
       .accumulator       (accumulators[24*lane +: 24])
     );
   end

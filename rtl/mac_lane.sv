@@ -8,6 +8,7 @@ module mac_lane (
   input  logic        accumulate_first,
   input  logic [7:0]  weight_in,
   input  logic [7:0]  activation_in,
+  output logic [15:0] product,
   output logic [23:0] accumulator
 );
 
@@ -20,7 +21,7 @@ module mac_lane (
   logic [15:0] partial_carry;
   logic [15:0] partial_sum_q;
   logic [15:0] partial_carry_q;
-  logic [15:0] product;
+  logic [15:0] product_sum;
   logic [15:0] product_q;
   logic [23:0] addend;
   logic [23:0] accumulator_next;
@@ -78,12 +79,14 @@ module mac_lane (
   ) u_product_adder (
     .a   (partial_sum_q),
     .b   (partial_carry_q),
-    .sum (product)
+    .sum (product_sum)
   );
 
   always_ff @(posedge pipeline_clk) begin
-    product_q <= product;
+    product_q <= product_sum;
   end
+
+  assign product = product_q;
 
   // Accumulate in one cycle
   assign addend = accumulate_first ? 24'd0 : accumulator_q;

@@ -34,7 +34,7 @@ module network_sequencer (
 );
 
   localparam int GROUPS = 4;
-  localparam int STAGES = 7;
+  localparam int STAGES = 6;
 
   localparam logic [1:0] SOURCE_RAW = 2'd0;
   localparam logic [1:0] SOURCE_FEATURE = 2'd1;
@@ -222,7 +222,26 @@ module network_sequencer (
         feature_select_q[9*group +: 9] <= '0;
       end
 
-      first_q[group] <= (step_q[5] == 4'd0) | (step_q[5] == 4'd9) | (step_q[5] >= 4'd12) | ((step_q[5] == 4'd11) & (group != 0));
+    end
+  end
+
+  // Accumulate layers 1 and 2 only. Layer 3 takes single products, so
+  // groups 1 to 3 keep their layer-2 parts until group 0 has finished.
+  logic [GROUPS-1:0] accumulate_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accumulate_q <= '0;
+    end else begin
+      for (int group = 0; group < GROUPS; group++) begin
+        accumulate_q[group] <= valid_q[5][group] & ((step_q[5] <= 4'd10) | ((step_q[5] == 4'd11) & (group == 0)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      first_q[group] <= (step_q[5] == 4'd0) | (step_q[5] == 4'd9);
     end
   end
 
@@ -230,9 +249,9 @@ module network_sequencer (
   assign activation_source = source_q;
   assign raw_select = raw_select_q;
   assign feature_select = feature_select_q;
-  assign accumulate_enable = valid_q[6];
+  assign accumulate_enable = accumulate_q;
   assign accumulate_first = first_q;
-  assign reduce_valid = valid_q[7];
-  assign reduce_step = step_q[7];
+  assign reduce_valid = valid_q[6];
+  assign reduce_step = step_q[6];
 
 endmodule

@@ -4,6 +4,7 @@ module requantizer (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic [511:0] products,
   input  logic [767:0] accumulators,
   input  logic [3:0]   reduce_valid,
   input  logic [3:0]   reduce_step,
@@ -29,31 +30,26 @@ module requantizer (
   logic [7:0]  multiplier_q [ENTRIES];
   logic [4:0]  shift_q [ENTRIES];
 
-  logic [GROUPS-1:0][CHANNELS-1:0][23:0] lane_value;
+  logic [GROUPS-1:0][CHANNELS-1:0][19:0] lane_part;
+  logic [GROUPS-1:0][CHANNELS-1:0][15:0] lane_product;
 
-  logic       layer1_reduce;
-  logic       layer2_partial;
-  logic       layer2_final;
-  logic       channel_clk;
-  logic [1:0] layer1_delay_q;
-  logic [5:0] layer2_delay_q;
-  logic       layer1_low;
-  logic       layer1_high;
-  logic       layer2_low;
-  logic       layer2_high;
-  logic       channel_load;
-  logic       channel_high;
+  logic       layer1_mark;
+  logic       layer2_mark;
+  logic       layer1_dump_q;
+  logic [4:0] layer2_delay_q;
+  logic       layer2_dump;
+  logic       dump;
+  logic       second_q;
+  logic       second_layer2_q;
 
-  logic [CHANNELS-1:0][23:0] channel_q;
-
-  logic [GROUPS-1:0]        tap_reduce;
-  logic [GROUPS-1:0]        pipe_load;
-  logic [GROUPS-1:0]        pipe_valid_q;
-  logic [GROUPS-1:0]        product_valid_q;
-  logic [GROUPS-1:0]        magnitude_valid_q;
-  logic [1:0]               magnitude_layer [GROUPS];
-  logic [4:0]               magnitude_index [GROUPS];
-  logic [GROUPS-1:0][7:0]   result;
+  logic [GROUPS-1:0] tap_reduce;
+  logic [GROUPS-1:0] pipe_load;
+  logic [GROUPS-1:0] pipe_valid_q;
+  logic [GROUPS-1:0] product_valid_q;
+  logic [GROUPS-1:0] magnitude_valid_q;
+  logic [1:0]        magnitude_layer [GROUPS];
+  logic [4:0]        magnitude_index [GROUPS];
+  logic [GROUPS-1:0][7:0] result;
 
   logic [4:0]           collect_write;
   logic [TAPS-1:0][7:0] collect;
@@ -92,13 +88,16 @@ module requantizer (
   end
 
   for (genvar lane = 0; lane < GROUPS * CHANNELS; lane++) begin : g_lane_value
-    assign lane_value[lane/CHANNELS][lane%CHANNELS] = accumulators[24*lane +: 24];
+    assign lane_part[lane/CHANNELS][lane%CHANNELS] = accumulators[24*lane +: 20];
+    assign lane_product[lane/CHANNELS][lane%CHANNELS] = products[16*lane +: 16];
   end
 
-  // Decode the reduction token
-  assign layer1_reduce = reduce_valid[0] & (reduce_step == 4'd8);
-  assign layer2_partial = reduce_valid[0] & (reduce_step == 4'd10);
-  assign layer2_final = reduce_valid[0] & (reduce_step == 4'd11);
+  // Decode the product token. Layer 3 reads the single products as they
+  // leave the multipliers. The accumulators hold the layer-1 sums for one
+  // cycle and the layer-2 sums until the next slot's first product lands,
+  // so layer 2 is summed after the taps have passed.
+  assign layer1_mark = reduce_valid[0] & (reduce_step == 4'd8);
+  assign layer2_mark = reduce_valid[0] & (reduce_step == 4'd11);
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_tap_reduce
     if (group == 0) begin : g_first
@@ -108,70 +107,22 @@ module requantizer (
     end
   end
 
-  // Channel sums over the four groups. Layer 1 adds all groups at once.
-  // Groups 1 to 3 finish layer 2 one step before group 0, so their part is
-  // summed first and group 0 is added in the next cycle.
-  clock_gate u_channel_gate (
-    .clk         (clk),
-    .enable      (layer1_reduce | layer2_partial | layer2_final),
-    .test_enable (scan_en),
-    .gated_clk   (channel_clk)
-  );
-
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
-    logic [4:0][23:0] rows;
-    logic [19:0]      bias;
-    logic [23:0]      sum;
-    logic [23:0]      carry;
-    logic [23:0]      total;
-
-    assign bias = layer2_partial ? bias_q[8+channel] : bias_q[channel];
-    assign rows[0] = (layer1_reduce | layer2_final) ? lane_value[0][channel] : 24'd0;
-    assign rows[1] = (layer1_reduce | layer2_partial) ? lane_value[1][channel] : 24'd0;
-    assign rows[2] = (layer1_reduce | layer2_partial) ? lane_value[2][channel] : 24'd0;
-    assign rows[3] = (layer1_reduce | layer2_partial) ? lane_value[3][channel] : 24'd0;
-    assign rows[4] = layer2_final ? channel_q[channel] : {{4{bias[19]}}, bias};
-
-    carry_save_tree #(
-      .ROWS  (5),
-      .WIDTH (24)
-    ) u_tree (
-      .rows  (rows),
-      .sum   (sum),
-      .carry (carry)
-    );
-
-    carry_select_adder #(
-      .WIDTH (24)
-    ) u_adder (
-      .a   (sum),
-      .b   (carry),
-      .sum (total)
-    );
-
-    always_ff @(posedge channel_clk) begin
-      channel_q[channel] <= total;
-    end
-  end
-
-  // Schedule the channel sums into the four pipes, channels p and p + 4 in
-  // pipe p. Layer 2 waits until the taps have left the pipe inputs.
   always_ff @(posedge clk) begin
     if (reset) begin
-      layer1_delay_q <= '0;
+      layer1_dump_q <= 1'b0;
       layer2_delay_q <= '0;
+      second_q <= 1'b0;
+      second_layer2_q <= 1'b0;
     end else begin
-      layer1_delay_q <= {layer1_delay_q[0], layer1_reduce};
-      layer2_delay_q <= {layer2_delay_q[4:0], layer2_final};
+      layer1_dump_q <= layer1_mark;
+      layer2_delay_q <= {layer2_delay_q[3:0], layer2_mark};
+      second_q <= dump;
+      second_layer2_q <= layer2_dump;
     end
   end
 
-  assign layer1_low = layer1_delay_q[0];
-  assign layer1_high = layer1_delay_q[1];
-  assign layer2_low = layer2_delay_q[4];
-  assign layer2_high = layer2_delay_q[5];
-  assign channel_load = layer1_low | layer1_high | layer2_low | layer2_high;
-  assign channel_high = layer1_high | layer2_high;
+  assign layer2_dump = layer2_delay_q[4];
+  assign dump = layer1_dump_q | layer2_dump;
 
   // Requantization pipes, one per group
   for (genvar pipe = 0; pipe < GROUPS; pipe++) begin : g_pipe
@@ -181,28 +132,37 @@ module requantizer (
     localparam int TAP_STEP14 = 11 + pipe;
     localparam int TAP_STEP15 = (pipe == 3) ? 17 : 15 + pipe;
 
-    logic [8:0][21:0] tap_rows;
-    logic [21:0]      tap_sum;
-    logic [21:0]      tap_carry;
-    logic [21:0]      tap_total;
     logic [4:0]       tap_index;
     logic [19:0]      tap_bias;
+    logic [19:0]      low_bias;
+    logic [19:0]      high_bias;
+    logic [21:0]      low_sum;
+    logic [21:0]      low_carry;
+    logic [21:0]      high_sum;
+    logic [21:0]      high_carry;
+    logic [3:0][21:0] merge_rows;
+    logic [21:0]      merge_sum;
+    logic [21:0]      merge_carry;
+    logic [21:0]      first_total;
+    logic [21:0]      second_total;
+    logic             second_clk;
+    logic [21:0]      second_value_q;
 
     logic [7:0]       entry_multiplier;
     logic [4:0]       entry_shift;
-    logic [23:0]      value;
+    logic [21:0]      value;
     logic [1:0]       layer;
     logic [4:0]       index;
 
     logic             input_clk;
-    logic [23:0]      value_q;
+    logic [21:0]      value_q;
     logic [7:0]       multiplier_in_q;
     logic [4:0]       shift_in_q;
     logic [1:0]       layer_q;
     logic [4:0]       index_q;
 
     logic             sign;
-    logic [23:0]      ones;
+    logic [20:0]      ones;
     logic [9:0][31:0] product_rows;
     logic [31:0]      product_sum;
     logic [31:0]      product_carry;
@@ -247,41 +207,110 @@ module requantizer (
       endcase
     end
 
-    // Sum the eight single products of the group and the tap bias. The sum
-    // fits 21 bits, so 22-bit rows are exact.
-    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_tap_row
-      assign tap_rows[channel] = lane_value[pipe][channel][21:0];
+    // Sum two halves of four rows. For a tap the halves hold the group's
+    // eight products and are merged into one sum with the tap bias. For a
+    // layer-1 or layer-2 sum each half holds the four group parts of one
+    // channel, p in the low half and p + 4 in the high half, each with its
+    // own bias. Values enter with the sign bit inverted, which adds 2^15 to
+    // a product and 2^19 to a part, and the constant rows take that back.
+    assign low_bias = tap_reduce[pipe] ? tap_bias : (layer2_dump ? bias_q[8+pipe] : bias_q[pipe]);
+    assign high_bias = tap_reduce[pipe] ? 20'd0 : (layer2_dump ? bias_q[12+pipe] : bias_q[4+pipe]);
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic [5:0][21:0] rows;
+      logic [19:0]      bias;
+
+      for (genvar row = 0; row < 4; row++) begin : g_row
+        logic [15:0] product;
+        logic [19:0] part;
+
+        assign product = lane_product[pipe][4*half+row];
+        assign part = lane_part[row][pipe+4*half];
+        assign rows[row] = tap_reduce[pipe] ? {6'd0, ~product[15], product[14:0]} : {2'd0, ~part[19], part[18:0]};
+      end
+
+      assign bias = (half == 0) ? low_bias : high_bias;
+      assign rows[4] = {{2{bias[19]}}, bias};
+      assign rows[5] = tap_reduce[pipe] ? 22'h3E0000 : 22'h200000;
+
+      if (half == 0) begin : g_low
+        carry_save_tree #(
+          .ROWS  (6),
+          .WIDTH (22)
+        ) u_tree (
+          .rows  (rows),
+          .sum   (low_sum),
+          .carry (low_carry)
+        );
+      end else begin : g_high
+        carry_save_tree #(
+          .ROWS  (6),
+          .WIDTH (22)
+        ) u_tree (
+          .rows  (rows),
+          .sum   (high_sum),
+          .carry (high_carry)
+        );
+      end
     end
 
-    assign tap_rows[8] = {{2{tap_bias[19]}}, tap_bias};
+    // Merge the halves for a tap, and keep them apart otherwise
+    assign merge_rows[0] = low_sum;
+    assign merge_rows[1] = low_carry;
+    assign merge_rows[2] = high_sum & {22{tap_reduce[pipe]}};
+    assign merge_rows[3] = high_carry & {22{tap_reduce[pipe]}};
 
     carry_save_tree #(
-      .ROWS  (9),
+      .ROWS  (4),
       .WIDTH (22)
-    ) u_tap_tree (
-      .rows  (tap_rows),
-      .sum   (tap_sum),
-      .carry (tap_carry)
+    ) u_merge_tree (
+      .rows  (merge_rows),
+      .sum   (merge_sum),
+      .carry (merge_carry)
     );
 
     carry_select_adder #(
       .WIDTH (22)
-    ) u_tap_adder (
-      .a   (tap_sum),
-      .b   (tap_carry),
-      .sum (tap_total)
+    ) u_first_adder (
+      .a   (merge_sum),
+      .b   (merge_carry),
+      .sum (first_total)
     );
 
-    // Choose the pipe input and its parameter entry
+    carry_select_adder #(
+      .WIDTH (22)
+    ) u_second_adder (
+      .a   (high_sum),
+      .b   (high_carry),
+      .sum (second_total)
+    );
+
+    // Hold channel p + 4 for the next cycle
+    clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (dump),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second_value_q <= second_total;
+    end
+
+    // Choose the pipe input
     always_comb begin
       if (tap_reduce[pipe]) begin
-        value = {{2{tap_total[21]}}, tap_total};
+        value = first_total;
         layer = LAYER3;
         index = tap_index;
+      end else if (second_q) begin
+        value = second_value_q;
+        layer = second_layer2_q ? LAYER2 : LAYER1;
+        index = 5'(pipe + 4);
       end else begin
-        value = channel_high ? channel_q[pipe+4] : channel_q[pipe];
-        layer = (layer1_low | layer1_high) ? LAYER1 : LAYER2;
-        index = channel_high ? 5'(pipe + 4) : 5'(pipe);
+        value = first_total;
+        layer = layer2_dump ? LAYER2 : LAYER1;
+        index = 5'(pipe);
       end
     end
 
@@ -296,7 +325,7 @@ module requantizer (
           default: entry_multiplier = multiplier_q[16+TAP_STEP15];
         endcase
       end else begin
-        case ({layer2_low | layer2_high, channel_high})
+        case ({second_q ? second_layer2_q : layer2_dump, second_q})
           2'b00:   entry_multiplier = multiplier_q[pipe];
           2'b01:   entry_multiplier = multiplier_q[pipe+4];
           2'b10:   entry_multiplier = multiplier_q[pipe+8];
@@ -315,7 +344,7 @@ module requantizer (
           default: entry_shift = shift_q[16+TAP_STEP15];
         endcase
       end else begin
-        case ({layer2_low | layer2_high, channel_high})
+        case ({second_q ? second_layer2_q : layer2_dump, second_q})
           2'b00:   entry_shift = shift_q[pipe];
           2'b01:   entry_shift = shift_q[pipe+4];
           2'b10:   entry_shift = shift_q[pipe+8];
@@ -324,7 +353,7 @@ module requantizer (
       end
     end
 
-    assign pipe_load[pipe] = tap_reduce[pipe] | channel_load;
+    assign pipe_load[pipe] = tap_reduce[pipe] | dump | second_q;
 
     clock_gate u_input_gate (
       .clk         (clk),
@@ -343,11 +372,11 @@ module requantizer (
 
     // Form |v| * M + 2^(S-1) in carry-save form. |v| is taken as the ones'
     // complement plus one, and that one times M enters as its own row.
-    assign sign = value_q[23];
-    assign ones = value_q ^ {24{sign}};
+    assign sign = value_q[21];
+    assign ones = value_q[20:0] ^ {21{sign}};
 
     for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_product_row
-      assign product_rows[bit_index] = 32'({8'd0, ones & {24{multiplier_in_q[bit_index]}}} << bit_index);
+      assign product_rows[bit_index] = 32'({11'd0, ones & {21{multiplier_in_q[bit_index]}}} << bit_index);
     end
 
     assign product_rows[8] = sign ? {24'd0, multiplier_in_q} : 32'd0;
