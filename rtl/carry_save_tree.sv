@@ -30,47 +30,44 @@ module carry_save_tree #(
 
   localparam int LEVELS = level_count();
 
-  logic [WIDTH-1:0] level_rows [LEVELS+1][ROWS];
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    localparam int COUNT = rows_after(level);
 
-  // load the input rows
-  for (genvar row = 0; row < ROWS; row++) begin : g_input
-    assign level_rows[0][row] = rows[row];
-  end
+    logic [COUNT-1:0][WIDTH-1:0] level_rows;
 
-  // compress each group of three rows into a sum row and a carry row
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int COUNT  = rows_after(level);
-    localparam int GROUPS = COUNT / 3;
-    localparam int NEXT   = rows_after(level + 1);
+    if (level == 0) begin : g_input
+      assign level_rows = rows;
+    end else begin : g_reduce
+      localparam int PREVIOUS = rows_after(level - 1);
+      localparam int GROUPS = PREVIOUS / 3;
 
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group
-      logic [WIDTH-1:0] a;
-      logic [WIDTH-1:0] b;
-      logic [WIDTH-1:0] c;
+      // compress each group of three rows into a sum row and a carry row
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic [WIDTH-1:0] a;
+        logic [WIDTH-1:0] b;
+        logic [WIDTH-1:0] c;
 
-      assign a = level_rows[level][3*group];
-      assign b = level_rows[level][3*group+1];
-      assign c = level_rows[level][3*group+2];
-      assign level_rows[level+1][2*group] = a ^ b ^ c;
-      assign level_rows[level+1][2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
-    end
+        assign a = g_level[level-1].level_rows[3*group];
+        assign b = g_level[level-1].level_rows[3*group+1];
+        assign c = g_level[level-1].level_rows[3*group+2];
+        assign level_rows[2*group] = a ^ b ^ c;
+        assign level_rows[2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
 
-    for (genvar row = 3 * GROUPS; row < COUNT; row++) begin : g_pass
-      assign level_rows[level+1][row - GROUPS] = level_rows[level][row];
-    end
-
-    for (genvar row = NEXT; row < ROWS; row++) begin : g_unused
-      assign level_rows[level+1][row] = '0;
+      // pass the rows left over
+      for (genvar row = 3 * GROUPS; row < PREVIOUS; row++) begin : g_pass
+        assign level_rows[row - GROUPS] = g_level[level-1].level_rows[row];
+      end
     end
   end
 
   // take the last two rows
   if (ROWS == 1) begin : g_single
-    assign sum = level_rows[LEVELS][0];
+    assign sum = g_level[LEVELS].level_rows[0];
     assign carry = '0;
   end else begin : g_pair
-    assign sum = level_rows[LEVELS][0];
-    assign carry = level_rows[LEVELS][1];
+    assign sum = g_level[LEVELS].level_rows[0];
+    assign carry = g_level[LEVELS].level_rows[1];
   end
 
 endmodule

@@ -65,7 +65,7 @@ module kernel_apply (
 
   // Choose each neighbour's sample one cycle ahead of the select
 
-  logic [2:0] choice [NEIGHBOURS];
+  logic [NEIGHBOURS-1:0][2:0] choice;
 
   for (genvar k = 0; k < NEIGHBOURS; k++) begin : g_choice
     logic [1:0] distance;
@@ -77,9 +77,9 @@ module kernel_apply (
   // Register the choices
 
   logic       choice_clock;
-  logic [2:0] choice_q [NEIGHBOURS];
-  logic [2:0] choice_index_q;
-  logic       choice_valid_q;
+  logic [NEIGHBOURS-1:0][2:0] choice_q;
+  logic [2:0]                 choice_index_q;
+  logic                       choice_valid_q;
 
   clock_gate u_choice_gate (
     .clk         (clk),
@@ -95,8 +95,8 @@ module kernel_apply (
 
   // Sample and tap selection
 
-  logic [11:0] sample [NEIGHBOURS];
-  logic [7:0]  tap    [NEIGHBOURS];
+  logic [NEIGHBOURS-1:0][11:0] sample;
+  logic [NEIGHBOURS-1:0][7:0]  tap;
 
   for (genvar k = 0; k < NEIGHBOURS; k++) begin : g_select
     logic [47:0] quad;
@@ -114,11 +114,11 @@ module kernel_apply (
 
   // Register samples and taps
 
-  logic        select_clock;
-  logic [11:0] sample_q [NEIGHBOURS];
-  logic [7:0]  tap_q    [NEIGHBOURS];
-  logic [2:0]  select_index_q;
-  logic        select_valid_q;
+  logic                        select_clock;
+  logic [NEIGHBOURS-1:0][11:0] sample_q;
+  logic [NEIGHBOURS-1:0][7:0]  tap_q;
+  logic [2:0]                  select_index_q;
+  logic                        select_valid_q;
 
   clock_gate u_select_gate (
     .clk         (clk),
@@ -135,8 +135,8 @@ module kernel_apply (
 
   // Partial products of each neighbour, reduced to two rows
 
-  logic [WIDTH-1:0] product_sum   [NEIGHBOURS];
-  logic [WIDTH-1:0] product_carry [NEIGHBOURS];
+  logic [NEIGHBOURS-1:0][WIDTH-1:0] product_sum;
+  logic [NEIGHBOURS-1:0][WIDTH-1:0] product_carry;
 
   for (genvar k = 0; k < NEIGHBOURS; k++) begin : g_product
     logic [7:0][WIDTH-1:0] partial;
@@ -162,11 +162,11 @@ module kernel_apply (
 
   // Register product rows
 
-  logic             product_clock;
-  logic [WIDTH-1:0] product_sum_q   [NEIGHBOURS];
-  logic [WIDTH-1:0] product_carry_q [NEIGHBOURS];
-  logic [2:0]       product_index_q;
-  logic             product_valid_q;
+  logic                             product_clock;
+  logic [NEIGHBOURS-1:0][WIDTH-1:0] product_sum_q;
+  logic [NEIGHBOURS-1:0][WIDTH-1:0] product_carry_q;
+  logic [2:0]                       product_index_q;
+  logic                             product_valid_q;
 
   clock_gate u_product_gate (
     .clk         (clk),
