@@ -39,8 +39,11 @@ module requantizer (
   logic [4:0] layer2_delay_q;
   logic       layer2_dump;
   logic       dump;
+  logic       first_q;
+  logic       first_layer2_q;
   logic       second_q;
   logic       second_layer2_q;
+  logic [3:0] tree_step_q;
 
   logic [GROUPS-1:0] tap_reduce;
   logic [GROUPS-1:0] pipe_load;
@@ -111,14 +114,22 @@ module requantizer (
     if (reset) begin
       layer1_dump_q <= 1'b0;
       layer2_delay_q <= '0;
+      first_q <= 1'b0;
+      first_layer2_q <= 1'b0;
       second_q <= 1'b0;
       second_layer2_q <= 1'b0;
     end else begin
       layer1_dump_q <= layer1_mark;
       layer2_delay_q <= {layer2_delay_q[3:0], layer2_mark};
-      second_q <= dump;
-      second_layer2_q <= layer2_dump;
+      first_q <= dump;
+      first_layer2_q <= layer2_dump;
+      second_q <= first_q;
+      second_layer2_q <= first_layer2_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tree_step_q <= reduce_step;
   end
 
   assign layer2_dump = layer2_delay_q[4];
@@ -140,13 +151,17 @@ module requantizer (
     logic [21:0]      low_carry;
     logic [21:0]      high_sum;
     logic [21:0]      high_carry;
+    logic             tree_clk;
+    logic             tree_tap_q;
+    logic             tree_second_q;
+    logic [21:0]      low_sum_q;
+    logic [21:0]      low_carry_q;
+    logic [21:0]      high_sum_q;
+    logic [21:0]      high_carry_q;
     logic [3:0][21:0] merge_rows;
     logic [21:0]      merge_sum;
     logic [21:0]      merge_carry;
-    logic [21:0]      first_total;
-    logic [21:0]      second_total;
-    logic             second_clk;
-    logic [21:0]      second_value_q;
+    logic [21:0]      total;
 
     logic [7:0]       entry_multiplier;
     logic [4:0]       entry_shift;
@@ -186,9 +201,9 @@ module requantizer (
 
     logic [31:0]      shifted;
 
-    // Pick the tap of this group in the current step
+    // Pick the tap of this group
     always_comb begin
-      case (reduce_step)
+      case (tree_step_q)
         4'd11:   tap_index = 5'(TAP_STEP11);
         4'd12:   tap_index = 5'(TAP_STEP12);
         4'd13:   tap_index = 5'(TAP_STEP13);
@@ -254,11 +269,38 @@ module requantizer (
       end
     end
 
-    // Merge the halves for a tap, and keep them apart otherwise
-    assign merge_rows[0] = low_sum;
-    assign merge_rows[1] = low_carry;
-    assign merge_rows[2] = high_sum & {22{tap_reduce[pipe]}};
-    assign merge_rows[3] = high_carry & {22{tap_reduce[pipe]}};
+    // Register both halves in carry-save form
+    clock_gate u_tree_gate (
+      .clk         (clk),
+      .enable      (tap_reduce[pipe] | dump),
+      .test_enable (scan_en),
+      .gated_clk   (tree_clk)
+    );
+
+    always_ff @(posedge tree_clk) begin
+      low_sum_q <= low_sum;
+      low_carry_q <= low_carry;
+      high_sum_q <= high_sum;
+      high_carry_q <= high_carry;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        tree_tap_q <= 1'b0;
+        tree_second_q <= 1'b0;
+      end else begin
+        tree_tap_q <= tap_reduce[pipe];
+        tree_second_q <= first_q;
+      end
+    end
+
+    // Merge both halves for a tap. Channel p leaves in the first cycle
+    // after a channel sum and channel p + 4 in the second. Each pipe keeps
+    // its own copy of the second-cycle flag to limit the select fanout.
+    assign merge_rows[0] = tree_second_q ? high_sum_q : low_sum_q;
+    assign merge_rows[1] = tree_second_q ? high_carry_q : low_carry_q;
+    assign merge_rows[2] = high_sum_q & {22{tree_tap_q}};
+    assign merge_rows[3] = high_carry_q & {22{tree_tap_q}};
 
     carry_save_tree #(
       .ROWS  (4),
@@ -271,53 +313,32 @@ module requantizer (
 
     carry_select_adder #(
       .WIDTH (22)
-    ) u_first_adder (
+    ) u_adder (
       .a   (merge_sum),
       .b   (merge_carry),
-      .sum (first_total)
+      .sum (total)
     );
 
-    carry_select_adder #(
-      .WIDTH (22)
-    ) u_second_adder (
-      .a   (high_sum),
-      .b   (high_carry),
-      .sum (second_total)
-    );
+    // Tag the pipe input with its layer and channel or tap
+    assign value = total;
 
-    // Hold channel p + 4 for the next cycle
-    clock_gate u_second_gate (
-      .clk         (clk),
-      .enable      (dump),
-      .test_enable (scan_en),
-      .gated_clk   (second_clk)
-    );
-
-    always_ff @(posedge second_clk) begin
-      second_value_q <= second_total;
-    end
-
-    // Choose the pipe input
     always_comb begin
-      if (tap_reduce[pipe]) begin
-        value = first_total;
+      if (tree_tap_q) begin
         layer = LAYER3;
         index = tap_index;
       end else if (second_q) begin
-        value = second_value_q;
         layer = second_layer2_q ? LAYER2 : LAYER1;
         index = 5'(pipe + 4);
       end else begin
-        value = first_total;
-        layer = layer2_dump ? LAYER2 : LAYER1;
+        layer = first_layer2_q ? LAYER2 : LAYER1;
         index = 5'(pipe);
       end
     end
 
     // Each pipe reads only its own nine parameter entries
     always_comb begin
-      if (tap_reduce[pipe]) begin
-        case (reduce_step)
+      if (tree_tap_q) begin
+        case (tree_step_q)
           4'd11:   entry_multiplier = multiplier_q[16+TAP_STEP11];
           4'd12:   entry_multiplier = multiplier_q[16+TAP_STEP12];
           4'd13:   entry_multiplier = multiplier_q[16+TAP_STEP13];
@@ -325,7 +346,7 @@ module requantizer (
           default: entry_multiplier = multiplier_q[16+TAP_STEP15];
         endcase
       end else begin
-        case ({second_q ? second_layer2_q : layer2_dump, second_q})
+        case ({second_q ? second_layer2_q : first_layer2_q, second_q})
           2'b00:   entry_multiplier = multiplier_q[pipe];
           2'b01:   entry_multiplier = multiplier_q[pipe+4];
           2'b10:   entry_multiplier = multiplier_q[pipe+8];
@@ -335,8 +356,8 @@ module requantizer (
     end
 
     always_comb begin
-      if (tap_reduce[pipe]) begin
-        case (reduce_step)
+      if (tree_tap_q) begin
+        case (tree_step_q)
           4'd11:   entry_shift = shift_q[16+TAP_STEP11];
           4'd12:   entry_shift = shift_q[16+TAP_STEP12];
           4'd13:   entry_shift = shift_q[16+TAP_STEP13];
@@ -344,7 +365,7 @@ module requantizer (
           default: entry_shift = shift_q[16+TAP_STEP15];
         endcase
       end else begin
-        case ({second_q ? second_layer2_q : layer2_dump, second_q})
+        case ({second_q ? second_layer2_q : first_layer2_q, second_q})
           2'b00:   entry_shift = shift_q[pipe];
           2'b01:   entry_shift = shift_q[pipe+4];
           2'b10:   entry_shift = shift_q[pipe+8];
@@ -353,7 +374,7 @@ module requantizer (
       end
     end
 
-    assign pipe_load[pipe] = tap_reduce[pipe] | dump | second_q;
+    assign pipe_load[pipe] = tree_tap_q | first_q | second_q;
 
     clock_gate u_input_gate (
       .clk         (clk),
