@@ -116,15 +116,15 @@ module network_sequencer (
 
   // Advance the centres of every layer at the end of each slot
   assign slot_end = slot_run & (slot_cycle == 4'd15);
-  assign layer1_next = step_back('{row: $signed({1'b0, slot_row}), column: slot_col[7:0]}, frame_width);
+  assign layer1_next = step_back({1'b0, slot_row, slot_col[7:0]}, frame_width);
   assign layer2_next = step_back(feature_q, frame_width);
 
   // Frame start puts every centre above the frame, so nothing runs until
   // the first centre enters it
   always_ff @(posedge clk) begin
     if (reset | frame_start) begin
-      layer1_q <= '{row: -14'sd3, column: 8'd0};
-      feature_q <= '{row: -14'sd4, column: 8'd0};
+      layer1_q <= {-14'sd3, 8'd0};
+      feature_q <= {-14'sd4, 8'd0};
       layer1_flags_q <= '0;
       layer2_flags_q <= '0;
       feature_in_frame_q <= 1'b0;
