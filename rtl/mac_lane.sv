@@ -50,8 +50,9 @@ module mac_lane (
 
   // Form the partial products of an unsigned activation and a signed
   // weight. The weight sign row is inverted, and its +1 and the sign
-  // extension fold into the constant row 0x8080, so the sum is exact modulo
-  // 2^16.
+  // extension fold into the constant row 0x8080 (Use of multiple numeration
+  // systems for architecture and design of a high performance FIR filter
+  // netlist generator, section 4.4), so the sum is exact modulo 2^16.
   for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_row
     assign partial_rows[bit_index] = 16'({8'd0, activation_q & {8{weight_q[bit_index]}}} << bit_index);
   end

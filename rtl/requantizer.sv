@@ -227,7 +227,8 @@ module requantizer (
     // layer-1 or layer-2 sum each half holds the four group parts of one
     // channel, p in the low half and p + 4 in the high half, each with its
     // own bias. Values enter with the sign bit inverted, which adds 2^15 to
-    // a product and 2^19 to a part, and the constant rows take that back.
+    // a product and 2^19 to a part, and the constant rows take that back,
+    // so no row is sign-extended.
     assign low_bias = tap_reduce[pipe] ? tap_bias : (layer2_dump ? bias_q[8+pipe] : bias_q[pipe]);
     assign high_bias = tap_reduce[pipe] ? 20'd0 : (layer2_dump ? bias_q[12+pipe] : bias_q[4+pipe]);
 
