@@ -36,7 +36,6 @@ module row_sequencer (
   output logic         frame_active,
   output logic         slot_run,
   output logic [3:0]   slot_cycle,
-  output logic         slot_start,
   output logic [12:0]  slot_row,
   output logic [8:0]   slot_col,
 
@@ -110,6 +109,7 @@ module row_sequencer (
   flags_t    flags_q;
   flags_t    next_flags_q;
   flags_t    next_flags;
+  logic      slot_start;
   logic      slot_end;
   logic      next_ready;
   logic      pending_ready;
@@ -253,9 +253,6 @@ module row_sequencer (
             state_q <= IDLE;
             frame_active <= 1'b0;
           end
-        end
-        default: begin
-          state_q <= IDLE;
         end
       endcase
     end

@@ -1,8 +1,6 @@
 // Stream front end
 
-module stream_frontend #(
-  parameter int OUTPUT_DEPTH = 1
-) (
+module stream_frontend (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -51,9 +49,6 @@ module stream_frontend #(
 );
 
   localparam int QUEUE_DEPTH = 2;
-  localparam int OUTPUT_SLOTS = OUTPUT_DEPTH + 1;
-  localparam int OUTPUT_POINTER = (OUTPUT_DEPTH > 1) ? $clog2(OUTPUT_DEPTH) : 1;
-  localparam int RESERVE_WIDTH = $clog2(OUTPUT_SLOTS + 1);
 
   // Raw pin registers
 
@@ -201,61 +196,42 @@ module stream_frontend #(
     end
   end
 
-  // Output FIFO
+  // Spare entry
 
-  logic [81:0]               fifo [OUTPUT_DEPTH];
-  logic [OUTPUT_POINTER-1:0] fifo_write_pointer_q;
-  logic [OUTPUT_POINTER-1:0] fifo_read_pointer_q;
-  logic [OUTPUT_POINTER:0]   fifo_count_q;
-  logic                      fifo_pop;
-  logic                      output_valid_q;
-  logic                      output_load;
+  logic        spare_clk;
+  logic [81:0] spare_q;
+  logic        spare_valid_q;
+  logic        output_valid_q;
+  logic        output_load;
 
-  for (genvar entry = 0; entry < OUTPUT_DEPTH; entry++) begin : g_fifo
-    logic        entry_clk;
-    logic        entry_load;
-    logic [81:0] entry_q;
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (hdr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
 
-    assign entry_load = hdr_valid & (fifo_write_pointer_q == OUTPUT_POINTER'(entry));
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_load),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_q <= {output_first_q, output_row_end, hdr_quad};
-    end
-
-    assign fifo[entry] = entry_q;
+  always_ff @(posedge spare_clk) begin
+    spare_q <= {output_first_q, output_row_end, hdr_quad};
   end
 
   // hdr_tready reaches the load enable without a pin register, so a new
   // beat can follow in the cycle after a transfer.
-  assign output_load = (fifo_count_q != '0) & (~output_valid_q | hdr_tready);
-  assign fifo_pop = output_load;
+  assign output_load = spare_valid_q & (~output_valid_q | hdr_tready);
 
+  // A merged quad never finds the spare entry full unless the output
+  // register takes it in the same cycle, because of the reservations below.
   always_ff @(posedge clk) begin
     if (reset) begin
-      fifo_write_pointer_q <= '0;
-      fifo_read_pointer_q <= '0;
-      fifo_count_q <= '0;
+      spare_valid_q <= 1'b0;
     end else begin
-      if (hdr_valid) begin
-        fifo_write_pointer_q <= (fifo_write_pointer_q == OUTPUT_POINTER'(OUTPUT_DEPTH - 1)) ? '0 : fifo_write_pointer_q + 1'b1;
-      end
-      if (fifo_pop) begin
-        fifo_read_pointer_q <= (fifo_read_pointer_q == OUTPUT_POINTER'(OUTPUT_DEPTH - 1)) ? '0 : fifo_read_pointer_q + 1'b1;
-      end
-      fifo_count_q <= fifo_count_q + (OUTPUT_POINTER + 1)'(hdr_valid) - (OUTPUT_POINTER + 1)'(fifo_pop);
+      spare_valid_q <= hdr_valid | (spare_valid_q & ~output_load);
     end
   end
 
   // HDR output register
 
-  logic output_clk;
+  logic        output_clk;
   logic [81:0] output_q;
 
   clock_gate u_output_gate (
@@ -266,14 +242,14 @@ module stream_frontend #(
   );
 
   always_ff @(posedge output_clk) begin
-    output_q <= fifo[fifo_read_pointer_q];
+    output_q <= spare_q;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       output_valid_q <= 1'b0;
     end else if (~output_valid_q | hdr_tready) begin
-      output_valid_q <= fifo_count_q != '0;
+      output_valid_q <= spare_valid_q;
     end
   end
 
@@ -282,23 +258,24 @@ module stream_frontend #(
   assign hdr_tuser = output_q[81];
   assign hdr_tvalid = output_valid_q;
 
-  // Reserve an output place for every slot that will merge a quad, and free
-  // it when the beat leaves the block. A quad reaches hdr_valid 21 cycles
-  // after kernel_apply starts, so one FIFO entry beside the output register
-  // keeps slots back to back.
-  logic [RESERVE_WIDTH-1:0] reserved_q;
-  logic                     output_sent;
+  // Reserve a place for every slot that will merge a quad, and free it when
+  // the beat leaves the block. A quad reaches hdr_valid 21 cycles after
+  // kernel_apply starts, and the next slot is decided 5 cycles before it
+  // starts, so two places (spare entry and output register) keep slots back
+  // to back with the output never blocked.
+  logic [1:0] reserved_q;
+  logic       output_sent;
 
   assign output_sent = output_valid_q & hdr_tready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      reserved_q <= '0;
+      reserved_q <= 2'd0;
     end else begin
-      reserved_q <= reserved_q + RESERVE_WIDTH'(output_reserve) - RESERVE_WIDTH'(output_sent);
+      reserved_q <= reserved_q + 2'(output_reserve) - 2'(output_sent);
     end
   end
 
-  assign output_room = reserved_q < RESERVE_WIDTH'(OUTPUT_SLOTS);
+  assign output_room = reserved_q != 2'd2;
 
 endmodule
