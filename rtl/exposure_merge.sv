@@ -398,30 +398,40 @@ module exposure_merge (
     weight_b_hold_q <= weight_b_q;
   end
 
-  // Blend operands, long over medium in step 3 and the result over short in step 6
+  // Form x + ~y, which is x - y - 1, for long over medium in step 3 and for
+  // the first blend over short in step 6. Each has its own adder, so the
+  // select of the two comes after the carries and not before them.
 
-  logic        second_blend;
   logic [19:0] middle_q;
-  logic [19:0] upper;
+  logic [20:0] first_difference;
+  logic [20:0] second_difference;
+  logic        second_blend;
+  logic [20:0] difference;
   logic [19:0] lower;
   logic [7:0]  blend_weight;
 
-  assign second_blend = step_q[6];
-  assign upper = second_blend ? middle_q : linear_long_q;
-  assign lower = second_blend ? short_hold_q : linear_medium_q;
-  assign blend_weight = second_blend ? weight_b_hold_q : weight_q[0];
-
-  // Form x + ~y, which is x - y - 1, and register it
-
-  logic [20:0] difference;
+  carry_select_adder #(
+    .WIDTH (21)
+  ) u_first_difference (
+    .a   ({1'b0, linear_long_q}),
+    .b   (~{1'b0, linear_medium_q}),
+    .sum (first_difference)
+  );
 
   carry_select_adder #(
     .WIDTH (21)
-  ) u_difference_adder (
-    .a   ({1'b0, upper}),
-    .b   (~{1'b0, lower}),
-    .sum (difference)
+  ) u_second_difference (
+    .a   ({1'b0, middle_q}),
+    .b   (~{1'b0, short_hold_q}),
+    .sum (second_difference)
   );
+
+  assign second_blend = step_q[6];
+  assign difference = second_blend ? second_difference : first_difference;
+  assign lower = second_blend ? short_hold_q : linear_medium_q;
+  assign blend_weight = second_blend ? weight_b_hold_q : weight_q[0];
+
+  // Register the difference
 
   logic        difference_clock;
   logic [20:0] difference_q;
