@@ -9,7 +9,7 @@ module carry_save_tree #(
   output logic [WIDTH-1:0]           carry
 );
 
-  // rows left after a number of 3:2 levels
+  // count the rows left after some levels
   function automatic int rows_after(int levels);
     int count;
     count = ROWS;

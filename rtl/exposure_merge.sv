@@ -52,7 +52,7 @@ module exposure_merge (
     return (entry > 8'd128) ? 8'd128 : entry;
   endfunction
 
-  // Pending tables, one clock gate per entry
+  // Write the pending tables
 
   logic [ENTRIES-1:0][7:0] pending_a;
   logic [ENTRIES-1:0][7:0] pending_b;
@@ -91,7 +91,7 @@ module exposure_merge (
 
   assign table_read_data = table_read_select ? pending_b[table_read_index] : pending_a[table_read_index];
 
-  // Active tables, copied at commit
+  // Copy both tables at commit
 
   logic                    active_clock_a;
   logic                    active_clock_b;
@@ -227,7 +227,7 @@ module exposure_merge (
     assign pixel_tag[stage] = pixel_q;
   end
 
-  // Operands of the shared gain unit, long in step 1 and short in step 2
+  // Load the shared gain operands
 
   logic        operand_clock;
   logic [11:0] operand_value_q;
@@ -245,7 +245,7 @@ module exposure_merge (
     operand_gain_q <= step_q[1] ? gain_short : gain_long;
   end
 
-  // Gain products
+  // Multiply by the gains
 
   logic [1:0][SCALED_WIDTH-1:0] scaled_sum;
   logic [1:0][SCALED_WIDTH-1:0] scaled_carry;
@@ -451,7 +451,7 @@ module exposure_merge (
     blend_weight_q <= blend_weight;
   end
 
-  // Blend rows in steps 4 and 7
+  // Form the blend rows
 
   logic [10:0][BLEND_WIDTH-1:0] blend_rows;
   logic [BLEND_WIDTH-1:0]      blend_sum;

@@ -31,7 +31,7 @@ module kernel_apply (
     return (value >= 3'd3) ? 2'(value - 3'd3) : value[1:0];
   endfunction
 
-  // Issue control
+  // Count the eight estimates
 
   logic       issue;
   logic [2:0] issue_index;
@@ -51,7 +51,7 @@ module kernel_apply (
     end
   end
 
-  // Target exposure of this estimate
+  // Find the target exposure
 
   logic [1:0] pixel;
   logic [1:0] centre_exposure;
@@ -93,7 +93,7 @@ module kernel_apply (
     choice_index_q <= issue_index;
   end
 
-  // Sample and tap selection
+  // Select samples and taps
 
   logic [NEIGHBOURS-1:0][11:0] sample;
   logic [NEIGHBOURS-1:0][7:0]  tap;
@@ -133,7 +133,7 @@ module kernel_apply (
     select_index_q <= choice_index_q;
   end
 
-  // Partial products of each neighbour, reduced to two rows
+  // Reduce each product to two rows
 
   logic [NEIGHBOURS-1:0][WIDTH-1:0] product_sum;
   logic [NEIGHBOURS-1:0][WIDTH-1:0] product_carry;
@@ -224,7 +224,7 @@ module kernel_apply (
     kernel_index_q <= product_index_q;
   end
 
-  // Final add, shift by six and clamp to 0..4095
+  // Add, shift by six and clamp
 
   logic [WIDTH-1:0] total;
   logic [11:0]      clamped;
@@ -266,7 +266,7 @@ module kernel_apply (
     estimate_index_q <= kernel_index_q;
   end
 
-  // Valid pipeline
+  // Pass the valid bits along
 
   always_ff @(posedge clk) begin
     if (reset) begin
