@@ -1,0 +1,127 @@
+# Placement
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+set_thread_count $thread_count
+read_db $build_dir/2_floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+# Timing views and wire models
+source $platform_dir/liberty_suppressions.tcl
+foreach path [concat $liberty(SS) $macro_liberty] {
+  read_liberty $path
+}
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# Limit fanout, so that repair builds a tree for scan_en and the resets
+set_max_fanout 24 [current_design]
+
+# Read the constraints
+# A name that matches nothing is only a warning in the timer, so every warning while reading fails the stage.
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$root_dir/constraints/func.sdc"}]
+puts "place: constraints from $sdc_file"
+tee -variable sdc_log "read_sdc $sdc_file"
+if {[regexp -line {^\[WARNING STA-\d+\].*$} $sdc_log warning]} {
+  error "place: $warning"
+}
+
+# Slices before the placer
+source $flow_dir/slices.tcl
+write_db $build_dir/3_1_slices.odb
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Chains by location
+stitch_scan_chains $block
+write_db $build_dir/3_2_global.odb
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the new cells
+global_connect
+
+# Timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_design_area
+
+# Every endpoint must be constrained
+tee -variable setup_log {
+  check_setup -verbose
+}
+if {[string trim $setup_log] ne ""} {
+  lappend failures "check_setup is not clean"
+}
+tee -variable unconstrained_log {
+  report_checks -unconstrained -path_delay max -format end
+}
+if {[regexp {unconstrained} $unconstrained_log]} {
+  lappend failures "unconstrained paths remain"
+}
+
+# Macros inside the core, on the grid and apart
+# Origins follow the floorplan grid: whole sites from the core edge in x and whole M4 tracks in y.
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend failures "$name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "$name lies outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % round(0.054 * $dbu) || [$box yMin] % round(0.048 * $dbu)} {
+    lappend failures "$name is off the placement grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "$name overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+
+# Every instance on both supplies
+foreach inst [$block getInsts] {
+  foreach {pin net} {VDD VDD VSS VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net)} {
+      lappend failures "[$inst getName]/$pin is not on $net"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "$net: $message"
+  }
+}
+
+if {[llength $failures]} {
+  foreach failure [lrange $failures 0 49] {
+    puts "place: FAIL $failure"
+  }
+  error "place: [llength $failures] checks failed"
+}
+
+write_db $build_dir/3_place.odb
+puts "place: done"

@@ -1,0 +1,89 @@
+# Synthesis
+
+yosys -import
+source [file join [file dirname [info script]] setup.tcl]
+package require json
+
+# Find the sources
+if {[info exists ::env(RTL_FILES)]} {
+  set rtl_files $::env(RTL_FILES)
+} else {
+  set handle [open $root_dir/design.json]
+  set rtl_files {}
+  foreach path [dict get [json::json2dict [read $handle]] files] {
+    lappend rtl_files $root_dir/$path
+  }
+  close $handle
+}
+puts "synth: [llength $rtl_files] source files"
+
+# Read cells and macros as black boxes
+foreach path [concat $liberty(SS) $macro_liberty] {
+  read_liberty -overwrite -setattr liberty_cell -lib $path
+}
+
+# Elaborate
+set slang_args [list --top $design -D SYNTHESIS --ignore-assertions]
+foreach master $macro_masters {
+  lappend slang_args --blackboxed-module $master
+}
+read_slang {*}$slang_args {*}$rtl_files
+hierarchy -check -top $design
+
+# Generic synthesis without the adder map
+synth -top $design -flatten -noabc -extra-map $flow_home/platforms/common/lcu_kogge_stone.v
+
+# Name each flop after the register it holds
+# Renaming must come before the purge, which drops the inner register names in favour of the top-level nets.
+splitnets
+yosys rename -wire t:\$_*DFF*
+yosys rename -wire t:\$_DLATCH*
+opt -purge
+
+# Map flops to cells that have a scan twin
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+set seq_lib [lsearch -inline $liberty(SS) *SEQ_[lindex $vt_flavors 0]_SS*]
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+
+# Map logic for delay at the slow corner
+setundef -zero
+set constraint_file $build_dir/abc.constr
+set handle [open $constraint_file w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_$primary_suffix"
+puts $handle "set_load 3.898"
+close $handle
+set liberty_args {}
+foreach path $liberty(SS) {
+  if {![string match *SEQ* $path]} {
+    lappend liberty_args -liberty $path
+  }
+}
+abc -D $clock_period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+
+# Clean up and tie constants
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_$primary_suffix A Y
+check -assert -mapped
+
+# Report size and threshold mix
+set stat_args {}
+foreach path [concat $liberty(SS) $macro_liberty] {
+  lappend stat_args -liberty $path
+}
+tee -o $build_dir/reports/synth_stat.txt stat {*}$stat_args
+set total [llength [split [string trim [tee -q -s result.string select -list t:*_ASAP7_75t_*]] "\n"]]
+set slvt [llength [split [string trim [tee -q -s result.string select -list t:*_ASAP7_75t_SL]] "\n"]]
+set flops [llength [split [string trim [tee -q -s result.string select -list t:DFF*]] "\n"]]
+set slvt_pct [expr {100.0 * $slvt / $total}]
+puts [format "synth: %d cells, %d flops, SLVT %.1f%%" $total $flops $slvt_pct]
+if {$slvt_pct > $slvt_limit_pct} {
+  error [format "synth: SLVT share %.1f%% is over %d%%" $slvt_pct $slvt_limit_pct]
+}
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v

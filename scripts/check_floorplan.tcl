@@ -1,0 +1,322 @@
+# Floorplan and scan check
+
+set root_dir [file dirname [file dirname [file normalize [info script]]]]
+source $root_dir/flow/setup.tcl
+set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/2_1_floorplan.odb"}]
+set place_db [expr {[info exists ::env(PLACE_DB)] ? $::env(PLACE_DB) : "$build_dir/3_place.odb"}]
+set limits_file $root_dir/signoff/ajloun_hdr.limits.toml
+set passed 0
+set failed 0
+
+proc result {name ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "check: $name ok ($detail)"
+  } else {
+    incr failed
+    puts "check: $name FAIL ($detail)"
+  }
+}
+
+foreach path [list $floorplan_db $place_db $limits_file] {
+  if {![file exists $path]} {
+    error "check: $path is missing"
+  }
+}
+
+# Starting utilization, from the floorplan as synthesized
+set start [odb::dbDatabase_create]
+odb::read_db $start $floorplan_db
+set start_block [[$start getChip] getBlock]
+set dbu [$start_block getDbUnitsPerMicron]
+set area 0.0
+foreach inst [$start_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE BLOCK}} {
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set core [$start_block getCoreArea]
+set start_utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+result utilization [expr {abs($start_utilization - 100 * $utilization) <= 0.5}] \
+  [format "%.2f%% of the core at the floorplan, target %.0f%%" $start_utilization [expr {100 * $utilization}]]
+
+# Placed design
+read_db $place_db
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+result aspect [expr {abs($aspect - $die_aspect) < 0.0005}] \
+  [format "die %.3f x %.3f um, %.4f:1, long edge north" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $aspect]
+
+# Macros: orientation, pin side facing a channel, keep-out
+set channel_minimum [expr {round(12.0 * $dbu)}]
+set keepout [expr {round(2.0 * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+result macro_count [expr {[llength $macros] == 7}] "[llength $macros] memories"
+foreach inst $macros {
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  result orientation/$name [expr {$orient in {R0 MY}}] $orient
+  set box [$inst getBBox]
+  set sides {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$mterm getBBox]
+    set west [expr {[$pin_box xMin] == 0}]
+    lappend sides [expr {$west == ($orient eq "R0") ? "west" : "east"}]
+  }
+  set sides [lsort -unique $sides]
+  foreach side $sides {
+    if {$side eq "west"} {
+      set channel [list [expr {[$box xMin] - $channel_minimum}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+      set channel [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel_minimum}] [$box yMax]]
+    }
+    set clear [expr {[lindex $channel 0] >= [$core xMin] && [lindex $channel 2] <= [$core xMax]}]
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [lindex $channel 0] < [$other_box xMax] && [$other_box xMin] < [lindex $channel 2] \
+          && [lindex $channel 1] < [$other_box yMax] && [$other_box yMin] < [lindex $channel 3]} {
+        set clear 0
+      }
+    }
+    result channel/$name $clear "pins on the $side side, 12 um clear"
+  }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$cell xMin] < [$box xMax] + $keepout && [$box xMin] - $keepout < [$cell xMax] \
+        && [$cell yMin] < [$box yMax] + $keepout && [$box yMin] - $keepout < [$cell yMax]} {
+      incr intruders
+    }
+  }
+}
+result keepout [expr {$intruders == 0}] "$intruders cells within 2 um of a memory"
+
+# Pins: edges and the frozen north order
+# Swapping wgt_tdata[0] and wgt_tdata[1] in a copy of 3_place.odb (place_pin on both) and pointing PLACE_DB
+# at it fails north_order, and the check exits 1.
+proc pin_box {block name} {
+  set term [$block findBTerm $name]
+  if {$term eq "NULL" || ![llength [$term getBPins]]} {
+    return {}
+  }
+  set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+}
+
+proc bus {block prefix} {
+  set bits {}
+  foreach term [$block getBTerms] {
+    if {[regexp "^${prefix}\\\[(\\d+)\\\]\$" [$term getName] -> bit]} {
+      lappend bits $bit
+    }
+  }
+  return [lmap bit [lsort -integer $bits] {string cat $prefix "\[$bit\]"}]
+}
+
+set expected [concat [bus $block wgt_tdata] wgt_tlast wgt_tvalid wgt_tready \
+  [bus $block raw_tdata] raw_tlast raw_tuser raw_tvalid raw_tready \
+  [bus $block hdr_tdata] hdr_tlast hdr_tuser hdr_tvalid hdr_tready]
+set north {}
+set west {}
+set misplaced {}
+set layers {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [pin_box $block $name]
+  if {$box eq ""} {
+    lappend misplaced "$name has no pin"
+    continue
+  }
+  lassign $box x0 y0 x1 y1 layer
+  dict set layers $layer 1
+  if {$y1 == [$die yMax]} {
+    lappend north [list $x0 $name]
+  } elseif {$x0 == [$die xMin]} {
+    lappend west [list $y0 $name]
+  } else {
+    lappend misplaced "$name is on neither the north nor the west edge"
+  }
+}
+set north_order [lmap entry [lsort -integer -index 0 $north] {lindex $entry 1}]
+result north_order [expr {$north_order eq $expected}] \
+  "[llength $north_order] pins, weights, raw input, HDR output from west, bit 0 first"
+set west_names [lmap entry $west {lindex $entry 1}]
+set west_wrong {}
+foreach name $west_names {
+  if {![regexp {^(reg_|scan_|clk$|rst_n$|cfg_clk$|cfg_rst_n$)} $name]} {
+    lappend west_wrong $name
+  }
+}
+result west_edge [expr {![llength $west_wrong] && ![llength $misplaced]}] \
+  "[llength $west_names] pins [join [concat $west_wrong $misplaced] {, }]"
+lassign [pin_box $block clk] x0 y0 x1 y1
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+result clock_entry [expr {abs(($y0 + $y1) / 2 - $middle) < 0.05 * [$die dy]}] \
+  [format "clk at %.2f um on the west edge, middle %.2f um" [expr {($y0 + $y1) / 2.0 / $dbu}] [expr {double($middle) / $dbu}]]
+
+# Routing and supply layers, in the flow and in the database
+set limits [read [open $limits_file]]
+regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer
+regexp {top_supply_layer\s*=\s*"(\w+)"} $limits -> top_supply_layer
+result signal_layers [expr {[lindex $signal_layers end] eq $top_layer && [lindex $clock_layers end] eq $top_layer}] \
+  "flow routes signals on [join $signal_layers -], clocks on [join $clock_layers -], limit $top_layer"
+set pin_layers [lsort [dict keys $layers]]
+set high {}
+foreach layer $pin_layers {
+  if {[string range $layer 1 end] > [string range $top_layer 1 end]} {
+    lappend high $layer
+  }
+}
+result pin_layers [expr {![llength $high]}] "signal pins on [join $pin_layers {, }]"
+set supply_layers {}
+foreach net {VDD VSS} {
+  set term [$block findBTerm $net]
+  if {$term eq "NULL"} {
+    lappend supply_layers "$net:none"
+    continue
+  }
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend supply_layers "$net:[[$box getTechLayer] getName]"
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+result supply_pins [expr {$supply_layers eq [list VDD:$top_supply_layer VSS:$top_supply_layer] && $supply_pin_layer eq $top_supply_layer}] \
+  "supply pins [join $supply_layers {, }]"
+set mesh {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL"} {
+        dict set mesh [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+set mesh_layers [lsort [dict keys $mesh]]
+result supply_mesh [expr {"M8" in $mesh_layers && "M9" in $mesh_layers && "M7" in $mesh_layers}] \
+  "straps on [join $mesh_layers {, }]"
+
+# Scan chains, traced from scan_in to scan_out through buffers and the lockup latch
+proc sinks {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend found [list inst $inst]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend found [list inst $inst]
+      } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+    foreach term [$current getBTerms] {
+      if {[$term getIoType] eq "OUTPUT"} {
+        lappend found [list port [$term getName]]
+      }
+    }
+  }
+  return $found
+}
+
+set lengths {}
+set chained 0
+set chain_errors {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set term [$block findBTerm "scan_in\[$chain\]"]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    lappend chain_errors "scan_in\[$chain\] drives nothing"
+    lappend lengths 0
+    continue
+  }
+  set net [$term getNet]
+  set length 0
+  set lockups 0
+  while 1 {
+    set flops {}
+    set ports {}
+    foreach item [sinks $net] {
+      lassign $item kind value
+      if {$kind eq "inst"} {
+        lappend flops $value
+      } else {
+        lappend ports $value
+      }
+    }
+    if {[llength $ports] == 1 && [llength $flops] == 0} {
+      if {[lindex $ports 0] ne "scan_out\[$chain\]"} {
+        lappend chain_errors "chain $chain ends on [lindex $ports 0]"
+      }
+      break
+    }
+    if {[llength $flops] != 1 || [llength $ports]} {
+      lappend chain_errors "chain $chain branches after $length flops"
+      break
+    }
+    set inst [lindex $flops 0]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      incr lockups
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    incr length
+    set net [[$inst findITerm QN] getNet]
+    if {$length > 100000} {
+      lappend chain_errors "chain $chain loops"
+      break
+    }
+  }
+  lappend lengths $length
+  incr chained $length
+  if {$lockups != ($chain == $scan_chain_count - 1 ? 1 : 0)} {
+    lappend chain_errors "chain $chain has $lockups lockup latches"
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set main [lrange $lengths 0 end-1]
+set spread [expr {[tcl::mathfunc::max {*}$main] - [tcl::mathfunc::min {*}$main]}]
+result scan_chains [expr {![llength $chain_errors] && $spread <= 1 && $chained == $scan_flops}] \
+  "lengths [join $lengths { }], $chained of $scan_flops scan flops [join $chain_errors {, }]"
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
