@@ -129,14 +129,60 @@ module stream_frontend (
     end
   end
 
+  // Count the quads of a frame as they leave the pin register. The frame's
+  // first quad was taken in before the frame started.
+  logic [8:0]  input_column_q;
+  logic [11:0] input_row_q;
+  logic        input_done_q;
+  logic        input_count;
+  logic        input_last_row;
+  logic        input_at_last;
+  logic        input_at_second_last;
+
+  assign input_count = frame_active & pin_valid_q;
+  assign input_last_row = input_row_q == frame_height - 12'd1;
+  assign input_at_last = input_last_row & (input_column_q == frame_width - 9'd1);
+  assign input_at_second_last = input_last_row & (input_column_q == frame_width - 9'd2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_column_q <= '0;
+      input_row_q <= '0;
+      input_done_q <= 1'b0;
+    end else if (frame_start) begin
+      input_column_q <= 9'd1;
+      input_row_q <= '0;
+      input_done_q <= 1'b0;
+    end else if (input_count) begin
+      if (input_column_q == frame_width - 9'd1) begin
+        input_column_q <= '0;
+        input_row_q <= input_row_q + 12'd1;
+      end else begin
+        input_column_q <= input_column_q + 9'd1;
+      end
+      input_done_q <= input_done_q | input_at_last;
+    end
+  end
+
   // Ready for the next cycle only if a beat taken now still fits. A
-  // transfer is assumed whenever ready is high, which keeps raw_tvalid
-  // out of this flop.
+  // transfer is assumed whenever ready is high, which keeps raw_tvalid out
+  // of this flop. Outside a frame the block takes one quad at a time, and
+  // after the last quad of a frame it takes none until the frame has drained.
+  logic [2:0] queue_after;
+  logic       input_closing;
+
+  assign queue_after = {1'b0, queue_count_q} + 3'(pin_valid_q) + 3'(raw_ready_q) - 3'(queue_pop);
+  assign input_closing = input_done_q
+                       | (input_at_last & (pin_valid_q | raw_ready_q))
+                       | (input_at_second_last & pin_valid_q & raw_ready_q);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       raw_ready_q <= 1'b1;
+    end else if (frame_active) begin
+      raw_ready_q <= (queue_after <= 3'd1) & ~input_closing;
     end else begin
-      raw_ready_q <= ({1'b0, queue_count_q} + 3'(pin_valid_q) + 3'(raw_ready_q)) <= (3'd1 + 3'(queue_pop));
+      raw_ready_q <= queue_after == 3'd0;
     end
   end
 
