@@ -23,6 +23,7 @@ module mac_lane (
   logic [15:0] partial_carry_q;
   logic [15:0] product_sum;
   logic [15:0] product_q;
+  logic        first_q;
   logic [23:0] addend;
   logic [23:0] accumulator_next;
   logic [23:0] accumulator_q;
@@ -85,12 +86,13 @@ module mac_lane (
 
   always_ff @(posedge pipeline_clk) begin
     product_q <= product_sum;
+    first_q <= accumulate_first;
   end
 
   assign product = product_q;
 
   // Accumulate in one cycle
-  assign addend = accumulate_first ? 24'd0 : accumulator_q;
+  assign addend = first_q ? 24'd0 : accumulator_q;
 
   carry_select_adder #(
     .WIDTH (24)

@@ -239,9 +239,11 @@ module network_sequencer (
     end
   end
 
+  // Mark the first product of each sum one stage early, because every
+  // lane registers its own copy beside the accumulator
   always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
-      first_q[group] <= (step_q[5] == 4'd0) | (step_q[5] == 4'd9);
+      first_q[group] <= (step_q[4] == 4'd0) | (step_q[4] == 4'd9);
     end
   end
 

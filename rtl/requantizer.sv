@@ -153,7 +153,6 @@ module requantizer (
     logic [21:0]      high_carry;
     logic             tree_clk;
     logic             tree_tap_q;
-    logic             tree_second_q;
     logic [21:0]      low_sum_q;
     logic [21:0]      low_carry_q;
     logic [21:0]      high_sum_q;
@@ -273,14 +272,16 @@ module requantizer (
     // Register both halves in carry-save form
     clock_gate u_tree_gate (
       .clk         (clk),
-      .enable      (tap_reduce[pipe] | dump),
+      .enable      (tap_reduce[pipe] | dump | first_q),
       .test_enable (scan_en),
       .gated_clk   (tree_clk)
     );
 
+    // Move channel p + 4 into the low half for its own cycle, so the merge
+    // below always reads the low half and needs no select
     always_ff @(posedge tree_clk) begin
-      low_sum_q <= low_sum;
-      low_carry_q <= low_carry;
+      low_sum_q <= first_q ? high_sum_q : low_sum;
+      low_carry_q <= first_q ? high_carry_q : low_carry;
       high_sum_q <= high_sum;
       high_carry_q <= high_carry;
     end
@@ -288,18 +289,15 @@ module requantizer (
     always_ff @(posedge clk) begin
       if (reset) begin
         tree_tap_q <= 1'b0;
-        tree_second_q <= 1'b0;
       end else begin
         tree_tap_q <= tap_reduce[pipe];
-        tree_second_q <= first_q;
       end
     end
 
     // Merge both halves for a tap. Channel p leaves in the first cycle
-    // after a channel sum and channel p + 4 in the second. Each pipe keeps
-    // its own copy of the second-cycle flag to limit the select fanout.
-    assign merge_rows[0] = tree_second_q ? high_sum_q : low_sum_q;
-    assign merge_rows[1] = tree_second_q ? high_carry_q : low_carry_q;
+    // after a channel sum and channel p + 4 in the second.
+    assign merge_rows[0] = low_sum_q;
+    assign merge_rows[1] = low_carry_q;
     assign merge_rows[2] = high_sum_q & {22{tree_tap_q}};
     assign merge_rows[3] = high_carry_q & {22{tree_tap_q}};
 
