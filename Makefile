@@ -24,3 +24,4 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
 -include flow/flow.mk
+-include scripts/checks.mk
