@@ -405,8 +405,7 @@ module ajloun_hdr #(
     .feature_write_back (feature_write_back),
     .reduce_valid       (reduce_valid),
     .reduce_step        (reduce_step),
-    .taps_load          (taps_load),
-    .taps_valid         ()
+    .taps_load          (taps_load)
   );
 
   // Raw and feature windows
