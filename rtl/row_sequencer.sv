@@ -210,7 +210,11 @@ module row_sequencer (
           state_q <= CHECK;
         end
         CHECK: begin
-          state_q <= active_valid ? COPY : IDLE;
+          if (active_valid) begin
+            state_q <= COPY;
+          end else begin
+            state_q <= IDLE;
+          end
         end
         COPY: begin
           state_q <= COPY_WAIT;
@@ -289,8 +293,8 @@ module row_sequencer (
       position_q <= '0;
       flags_q <= '0;
     end else if (state_q == START) begin
-      position_q <= '{row: '0, column: '0, lag: {frame_width, 1'b0} + 10'd8, apply_row: '0, apply_column: '0, column_phase: '0, row_phase: '0};
-      flags_q <= '{input_row: 1'b1, column_read: 1'b1, output_quad: 1'b0, last: 1'b0, row_end: 1'b0, left: 1'b1, right: 1'b1, top: 1'b1, bottom: 1'b1};
+      position_q <= {13'd0, 9'd0, {frame_width, 1'b0} + 10'd8, 12'd0, 9'd0, 2'd0, 2'd0};
+      flags_q <= 9'b110001111;
     end else if (slot_end) begin
       position_q <= next_position_q;
       flags_q <= next_flags_q;

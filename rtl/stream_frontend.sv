@@ -278,7 +278,9 @@ module stream_frontend (
   // HDR output register
 
   logic        output_clk;
-  logic [81:0] output_q;
+  logic [79:0] output_q;
+  logic        output_last_q;
+  logic        output_user_q;
 
   clock_gate u_output_gate (
     .clk         (clk),
@@ -288,20 +290,30 @@ module stream_frontend (
   );
 
   always_ff @(posedge output_clk) begin
-    output_q <= spare_q;
+    output_q <= spare_q[79:0];
   end
 
+  // Keep the frame marks out of the gated group, so that they are known
+  // from reset on
   always_ff @(posedge clk) begin
     if (reset) begin
       output_valid_q <= 1'b0;
-    end else if (~output_valid_q | hdr_tready) begin
-      output_valid_q <= spare_valid_q;
+      output_last_q <= 1'b0;
+      output_user_q <= 1'b0;
+    end else begin
+      if (~output_valid_q | hdr_tready) begin
+        output_valid_q <= spare_valid_q;
+      end
+      if (output_load) begin
+        output_last_q <= spare_q[80];
+        output_user_q <= spare_q[81];
+      end
     end
   end
 
-  assign hdr_tdata = output_q[79:0];
-  assign hdr_tlast = output_q[80];
-  assign hdr_tuser = output_q[81];
+  assign hdr_tdata = output_q;
+  assign hdr_tlast = output_last_q;
+  assign hdr_tuser = output_user_q;
   assign hdr_tvalid = output_valid_q;
 
   // Reserve a place for every slot that will merge a quad, and free it when
