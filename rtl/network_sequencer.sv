@@ -29,8 +29,7 @@ module network_sequencer (
   // requantizer and taps
   output logic [3:0]  reduce_valid,
   output logic [3:0]  reduce_step,
-  output logic        taps_load,
-  output logic        taps_valid
+  output logic        taps_load
 );
 
   localparam int GROUPS = 4;
@@ -130,7 +129,6 @@ module network_sequencer (
       feature_in_frame_q <= 1'b0;
       layer3_in_frame_q <= 1'b0;
       collect_in_frame_q <= 1'b0;
-      taps_valid <= 1'b0;
     end else if (slot_end) begin
       layer1_q <= layer1_next;
       feature_q <= layer1_q;
@@ -139,7 +137,6 @@ module network_sequencer (
       feature_in_frame_q <= layer1_flags_q.in_frame;
       layer3_in_frame_q <= layer2_flags_q.in_frame;
       collect_in_frame_q <= layer3_in_frame_q;
-      taps_valid <= collect_in_frame_q;
     end
   end
 
