@@ -13,5 +13,12 @@ scan-shift:
 	scripts/scan_shift_sim
 
 # Targets that sign-off does not measure
+# A crash of openroad leaves no verdict of its own, so the rule adds one.
 targets:
-	openroad -exit -no_init -threads 4 scripts/targets.tcl
+	@mkdir -p build/checks
+	@timeout 1800 openroad -exit -no_init -threads 4 scripts/targets.tcl 2>&1 | tee build/checks/targets.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] && ! tail -1 build/checks/targets.log | grep -q '^CHECK targets FAIL'; then \
+	  echo "CHECK targets FAIL: openroad exit $$status, see build/checks/targets.log"; \
+	fi; \
+	exit $$status

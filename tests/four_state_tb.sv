@@ -10,8 +10,8 @@ module four_state_tb;
 
   logic        clk = 1'b0;
   logic        cfg_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        cfg_rst_n = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        cfg_rst_n = 1'b1;
 
   logic [63:0] wgt_tdata;
   logic        wgt_tlast;
@@ -189,8 +189,12 @@ module four_state_tb;
   end
 
   // Reset sequence
+  // A reset that is low from time zero has no falling edge, so both fall a little later.
   initial begin
-    $display("four_state: both resets low");
+    #(300);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    $display("four_state: %0t ps both resets low", $time);
     repeat (8) @(posedge cfg_clk);
     #(1234);
     rst_n = 1'b1;
