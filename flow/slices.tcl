@@ -3,22 +3,25 @@
 # Lane registers
 # Each lane is a horizontal slice of rows, lane 0 in the south and the four groups of eight stacked north.
 # A register's bits run west to east from bit 0 along one row of the lane, over the given part of the lane's width.
-#   register     name, with {lane} and {bit}                      row   west  east
+#   register       name, with {lane} and {bit}                                   row  west  east
 set lane_slices {
-  weight       {u_lane_array.g_lane[{lane}].u_lane.weight_q[{bit}]}    1   0.00  0.10
-  activation   {u_lane_array.g_lane[{lane}].u_lane.act_q[{bit}]}       3   0.00  0.10
-  product      {u_lane_array.g_lane[{lane}].u_lane.product_q[{bit}]}   2   0.30  0.60
-  accumulator  {u_lane_array.g_lane[{lane}].u_lane.acc_q[{bit}]}       4   0.65  1.00
+  weight         {u_lane_array.g_lane[{lane}].u_lane.weight_q[{bit}]}           2   0.00  0.14
+  activation     {u_lane_array.g_lane[{lane}].u_lane.activation_q[{bit}]}       4   0.00  0.14
+  partial_sum    {u_lane_array.g_lane[{lane}].u_lane.partial_sum_q[{bit}]}      2   0.20  0.46
+  partial_carry  {u_lane_array.g_lane[{lane}].u_lane.partial_carry_q[{bit}]}    4   0.20  0.46
+  product        {u_lane_array.g_lane[{lane}].u_lane.product_q[{bit}]}          3   0.50  0.76
+  accumulator    {u_lane_array.g_lane[{lane}].u_lane.accumulator_q[{bit}]}      5   0.62  1.00
 }
 
 # Window registers
 # Each window is a block of bit slices across its band: bit 0 in the west, one row for each entry, entry 0 in
-# the south. Windows that share a band are stacked from the south in the order given.
-#   window             name, with {entry} and {bit}                  band
+# the south. Windows that share a band are stacked from the south in the order given. A window held in one
+# packed vector names its bits by {index}, which splits into entries of the given width.
+#   window           name, with {entry} and {bit}, or {index}                 width  band
 set window_slices {
-  raw_window      {u_raw_window.g_entry[{entry}].entry_q[{bit}]}       windows
-  feature_window  {u_feature_window.g_entry[{entry}].entry_q[{bit}]}   windows
-  apply_window    {u_apply_window.g_entry[{entry}].entry_q[{bit}]}     south_east
+  raw_window       {u_raw_window.window_q[{index}]}                          32    windows
+  feature_window   {u_feature_window.window_q[{index}]}                      64    windows
+  apply_window     {u_apply_window.g_column[{entry}].entry_q[{bit}]}         144   south_east
 }
 
 set lane_count 32
@@ -138,8 +141,8 @@ foreach {register name row west east} $lane_slices {
   lappend lane_patterns $register [name_pattern $name {lane bit}]
 }
 set window_patterns {}
-foreach {window name band} $window_slices {
-  lappend window_patterns $window [name_pattern $name {entry bit}]
+foreach {window name width band} $window_slices {
+  lappend window_patterns $window [name_pattern $name {entry bit index}] $width [string match "*{index}*" $name]
 }
 set found {}
 foreach inst [$block getInsts] {
@@ -152,25 +155,28 @@ foreach inst [$block getInsts] {
       dict lappend found $register [list $lane $bit $inst]
     }
   }
-  foreach {window pattern} $window_patterns {
-    if {[regexp $pattern $name -> entry bit]} {
+  foreach {window pattern width packed} $window_patterns {
+    if {$packed && [regexp $pattern $name -> index]} {
+      dict lappend found $window [list [expr {$index / $width}] [expr {$index % $width}] $inst]
+    } elseif {!$packed && [regexp $pattern $name -> entry bit]} {
       dict lappend found $window [list $entry $bit $inst]
     }
   }
 }
 
 # Place the lanes
+# Bits are spaced by their rank, so that a register whose constant bits synthesis removed still spans its part.
 set array_width [expr {$array_x1 - $array_x0}]
 set placed 0
 foreach {register name row west east} $lane_slices {
   if {![dict exists $found $register]} {
     error "slices: no register matches $name"
   }
-  set bits [lsort -unique [lmap entry [dict get $found $register] {lindex $entry 1}]]
-  set width [llength $bits]
+  set bits [lsort -integer -unique [lmap entry [dict get $found $register] {lindex $entry 1}]]
   foreach entry [dict get $found $register] {
     lassign $entry lane bit inst
-    set x [expr {$array_x0 + round($array_width * ($west + ($east - $west) * ($bit + 0.5) / $width))}]
+    set rank [lsearch -exact -integer -sorted $bits $bit]
+    set x [expr {$array_x0 + round($array_width * ($west + ($east - $west) * ($rank + 0.5) / [llength $bits]))}]
     set y [expr {$array_y0 + $lane * $lane_height + $row * $row_height}]
     claim_site $inst $x $y
     incr placed
@@ -180,29 +186,31 @@ foreach {register name row west east} $lane_slices {
 
 # Place the windows
 # An entry too wide for one row folds onto several, so that registers fill at most 80% of a row.
-foreach {window name band} $window_slices {
+foreach {window name width band} $window_slices {
   if {![dict exists $found $window]} {
     error "slices: no register matches $name"
   }
   lassign [dict get $bands $band] x0 y0 x1 y1
   set members [dict get $found $window]
-  set bits [llength [lsort -unique [lmap entry $members {lindex $entry 1}]]]
-  set entries [llength [lsort -unique [lmap entry $members {lindex $entry 0}]]]
+  set bits [lsort -integer -unique [lmap entry $members {lindex $entry 1}]]
+  set entries [lsort -integer -unique [lmap entry $members {lindex $entry 0}]]
   set flop_width [[[lindex $members 0 2] getMaster] getWidth]
-  set folds [expr {int(ceil($bits * $flop_width / (0.8 * ($x1 - $x0))))}]
-  set per_row [expr {int(ceil(double($bits) / $folds))}]
+  set folds [expr {int(ceil([llength $bits] * $flop_width / (0.8 * ($x1 - $x0))))}]
+  set per_row [expr {int(ceil(double([llength $bits]) / $folds))}]
   set entry_rows [expr {$folds * $window_row_step}]
-  if {$y0 + $entries * $entry_rows * $row_height > $y1} {
-    error "slices: $window needs $entries entries of $folds rows, more than its band holds"
+  if {$y0 + [llength $entries] * $entry_rows * $row_height > $y1} {
+    error "slices: $window needs [llength $entries] entries of $folds rows, more than its band holds"
   }
   foreach entry $members {
     lassign $entry index bit inst
-    set x [expr {$x0 + round(($x1 - $x0) * ($bit % $per_row + 0.5) / $per_row)}]
-    set y [expr {$y0 + ($index * $entry_rows + ($bit / $per_row) * $window_row_step + 1) * $row_height}]
+    set rank [lsearch -exact -integer -sorted $bits $bit]
+    set slot [lsearch -exact -integer -sorted $entries $index]
+    set x [expr {$x0 + round(($x1 - $x0) * ($rank % $per_row + 0.5) / $per_row)}]
+    set y [expr {$y0 + ($slot * $entry_rows + ($rank / $per_row) * $window_row_step + 1) * $row_height}]
     claim_site $inst $x $y
     incr placed
   }
-  dict set bands $band [list $x0 [expr {$y0 + $entries * $entry_rows * $row_height}] $x1 $y1]
-  puts "slices: $window $entries entries of $bits bits on $folds rows each"
+  dict set bands $band [list $x0 [expr {$y0 + [llength $entries] * $entry_rows * $row_height}] $x1 $y1]
+  puts "slices: $window [llength $entries] entries of [llength $bits] bits on $folds rows each"
 }
 puts "slices: $placed registers fixed"
