@@ -6,7 +6,6 @@ set_thread_count $thread_count
 read_db $build_dir/2_floorplan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set failures {}
 
 # Timing views and wire models
 source $platform_dir/liberty_suppressions.tcl
@@ -27,6 +26,70 @@ tee -variable sdc_log "read_sdc $sdc_file"
 if {[regexp -line {^\[WARNING STA-\d+\].*$} $sdc_log warning]} {
   error "place: $warning"
 }
+
+# Stop on any failed check
+proc stop_on_failures {failures} {
+  if {[llength $failures]} {
+    foreach failure [lrange $failures 0 49] {
+      puts "place: FAIL $failure"
+    }
+    error "place: [llength $failures] checks failed"
+  }
+}
+
+# Find unconstrained endpoints and clocks
+# The asynchronous resets have a maximum delay and no input delay, so that part of check_setup is left out.
+# Until the chains are stitched, the open scan inputs of the flops are the only endpoints allowed to lack a path.
+proc timing_failures {stitched} {
+  set failures {}
+  tee -variable setup_log -quiet {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  }
+  foreach line [split [string trim $setup_log] \n] {
+    if {$line eq "" || (!$stitched && ([string match */SI [string trim $line]] || [string match "*unconstrained endpoints." $line]))} {
+      continue
+    }
+    lappend failures "check_setup: [string trim $line]"
+  }
+  tee -variable unconstrained_log -quiet {
+    report_checks -unconstrained -path_delay max -format end
+  }
+  if {[regexp {unconstrained} $unconstrained_log]} {
+    lappend failures "unconstrained paths remain"
+  }
+  return $failures
+}
+stop_on_failures [timing_failures 0]
+
+# Macros inside the core, on the grid and apart
+# Origins follow the floorplan grid: whole sites from the core edge in x and whole M4 tracks in y.
+set core [$block getCoreArea]
+set macros {}
+set failures {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend failures "$name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "$name lies outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % round(0.054 * $dbu) || [$box yMin] % round(0.048 * $dbu)} {
+    lappend failures "$name is off the placement grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "$name overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+stop_on_failures $failures
 
 # Slices before the placer
 source $flow_dir/slices.tcl
@@ -59,50 +122,8 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -format end
 report_design_area
 
-# Every endpoint must be constrained
-# The asynchronous resets have a maximum delay and no input delay, so that part of check_setup is left out.
-tee -variable setup_log {
-  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-}
-if {[string trim $setup_log] ne ""} {
-  lappend failures "check_setup is not clean"
-}
-tee -variable unconstrained_log {
-  report_checks -unconstrained -path_delay max -format end
-}
-if {[regexp {unconstrained} $unconstrained_log]} {
-  lappend failures "unconstrained paths remain"
-}
-
-# Macros inside the core, on the grid and apart
-# Origins follow the floorplan grid: whole sites from the core edge in x and whole M4 tracks in y.
-set core [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set name [$inst getName]
-  set box [$inst getBBox]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-    lappend failures "$name is not fixed"
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    lappend failures "$name lies outside the core"
-  }
-  if {([$box xMin] - [$core xMin]) % round(0.054 * $dbu) || [$box yMin] % round(0.048 * $dbu)} {
-    lappend failures "$name is off the placement grid"
-  }
-  foreach other $macros {
-    set other_box [$other getBBox]
-    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      lappend failures "$name overlaps [$other getName]"
-    }
-  }
-  lappend macros $inst
-}
-
-# Every instance on both supplies
+# Every endpoint still constrained, every instance on both supplies
+set failures [timing_failures 1]
 foreach inst [$block getInsts] {
   foreach {pin net} {VDD VDD VSS VSS} {
     set iterm [$inst findITerm $pin]
@@ -116,13 +137,7 @@ foreach net {VDD VSS} {
     lappend failures "$net: $message"
   }
 }
-
-if {[llength $failures]} {
-  foreach failure [lrange $failures 0 49] {
-    puts "place: FAIL $failure"
-  }
-  error "place: [llength $failures] checks failed"
-}
+stop_on_failures $failures
 
 write_db $build_dir/3_place.odb
 puts "place: done"
