@@ -56,12 +56,12 @@ module register_port (
 
   localparam logic [31:0] VERSION = 32'h0001_0000;
 
-  // frame registers 0x08 to 0x0E
+  // frame registers 0x08 to 0x0E, field 0 in the low bits
   localparam int FIELDS = 7;
-  localparam int FIELD_WIDTH [FIELDS] = '{9, 12, 12, 2, 12, 12, 12};
-  localparam logic [11:0] FIELD_RESET [FIELDS] = '{12'd256, 12'd1080, 12'd0, 12'd0, 12'd16, 12'd16, 12'd16};
-  localparam logic [11:0] FIELD_MIN [FIELDS] = '{12'd2, 12'd2, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0};
-  localparam logic [11:0] FIELD_MAX [FIELDS] = '{12'd256, 12'd4095, 12'd4095, 12'd2, 12'd4095, 12'd4095, 12'd4095};
+  localparam logic [32*FIELDS-1:0] FIELD_WIDTH = {32'd12, 32'd12, 32'd12, 32'd2, 32'd12, 32'd12, 32'd9};
+  localparam logic [12*FIELDS-1:0] FIELD_RESET = {12'd16, 12'd16, 12'd16, 12'd0, 12'd0, 12'd1080, 12'd256};
+  localparam logic [12*FIELDS-1:0] FIELD_MIN = {12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd2, 12'd2};
+  localparam logic [12*FIELDS-1:0] FIELD_MAX = {12'd4095, 12'd4095, 12'd4095, 12'd2, 12'd4095, 12'd4095, 12'd256};
 
   // configuration domain
   logic        req_pin_q;
@@ -420,7 +420,7 @@ module register_port (
   );
 
   for (genvar field = 0; field < FIELDS; field++) begin : g_field
-    localparam int WIDTH = FIELD_WIDTH[field];
+    localparam int WIDTH = FIELD_WIDTH[32*field +: 32];
 
     logic [WIDTH-1:0] written_value;
     logic [WIDTH-1:0] pending_q;
@@ -428,7 +428,7 @@ module register_port (
     logic             pending_clk;
 
     assign written_value = wdata_q[WIDTH-1:0];
-    assign field_range_error[field] = 12'(written_value) < FIELD_MIN[field] || 12'(written_value) > FIELD_MAX[field];
+    assign field_range_error[field] = 12'(written_value) < FIELD_MIN[12*field +: 12] || 12'(written_value) > FIELD_MAX[12*field +: 12];
     assign field_write[field] = write_access & field_hit[field] & ~field_range_error[field];
 
     clock_gate u_pending_gate (
@@ -440,7 +440,7 @@ module register_port (
 
     always_ff @(posedge pending_clk) begin
       if (reset) begin
-        pending_q <= FIELD_RESET[field][WIDTH-1:0];
+        pending_q <= FIELD_RESET[12*field +: WIDTH];
       end else begin
         pending_q <= written_value;
       end
@@ -448,7 +448,7 @@ module register_port (
 
     always_ff @(posedge active_clk) begin
       if (reset) begin
-        active_q <= FIELD_RESET[field][WIDTH-1:0];
+        active_q <= FIELD_RESET[12*field +: WIDTH];
       end else begin
         active_q <= pending_q;
       end
