@@ -17,7 +17,7 @@ module exposure_merge (
   input  logic [11:0] gain_medium,
   input  logic [11:0] gain_short,
 
-  // pending tables from the register file
+  // pending tables from the register file, read data one cycle after the index
   input  logic        table_write,
   input  logic        table_select,
   input  logic [5:0]  table_index,
@@ -89,7 +89,15 @@ module exposure_merge (
     assign pending_b[entry] = entry_b_q;
   end
 
-  assign table_read_data = table_read_select ? pending_b[table_read_index] : pending_a[table_read_index];
+  // Register the table read, because the register port sits at the far side of the die and takes the data one
+  // cycle after it sets the index.
+  logic [7:0] read_data_q;
+
+  always_ff @(posedge clk) begin
+    read_data_q <= table_read_select ? pending_b[table_read_index] : pending_a[table_read_index];
+  end
+
+  assign table_read_data = read_data_q;
 
   // Copy both tables at commit
 

@@ -88,6 +88,7 @@ module register_port (
   logic        capture;
   logic        access;
   logic        busy_q;
+  logic        settled_q;
   logic        ack_q;
   logic        write_q;
   logic [7:0]  address_q;
@@ -222,7 +223,7 @@ module register_port (
   // and one that arrives during the reset waits for its end.
   assign handshake_clear = reset & ~request_sync;
   assign capture = request_sync & ~busy_q & ~ack_q;
-  assign access = ~reset & busy_q;
+  assign access = ~reset & busy_q & settled_q;
 
   always_ff @(posedge clk) begin
     if (handshake_clear) begin
@@ -231,6 +232,16 @@ module register_port (
       busy_q <= 1'b1;
     end else if (access) begin
       busy_q <= 1'b0;
+    end
+  end
+
+  // Perform the access in the second cycle after the capture, because the merge returns table data from a register
+  // loaded from the captured index.
+  always_ff @(posedge clk) begin
+    if (handshake_clear) begin
+      settled_q <= 1'b0;
+    end else begin
+      settled_q <= busy_q & ~access;
     end
   end
 
