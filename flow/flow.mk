@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_DESIGN := ajloun_hdr
 FLOW_BUILD := build/$(FLOW_DESIGN)
 FLOW_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILE ?= constraints/func.sdc
 OPENROAD_RUN := openroad -exit -no_init -threads 4
 
