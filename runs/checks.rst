@@ -45,7 +45,7 @@ under ``build/checks/scan_shift/cells``. In those copies every flop and latch
 output has 20 ps of delay, because with zero delays a clock behind buffers and
 clock gates reaches a flop after the data it should capture. The burst is
 framed by zeros, which leaves the chains static between its bits and keeps a
-run of the interim netlist to 30 s.
+run of the full netlist under a minute.
 
 Floorplan utilization, die aspect and the traced chain structure are checked
 by ``scripts/check_floorplan.tcl`` and are not repeated here.
@@ -53,25 +53,30 @@ by ``scripts/check_floorplan.tcl`` and are not repeated here.
 Results on the current build
 ----------------------------
 
-The physical figures below come from the interim placement in
-``build/ajloun_hdr/3_place.odb`` (6,427 scan flops), which predates the full
-top. The current synthesis of the full RTL gives 63,984 cells and 12,548
-flops, so these figures must be taken again once that design is placed. The
-four-state run used the working tree of the RTL at commit ``aa9af02``.
+The physical figures below come from a placement of the full RTL made with
+the flow at commit ``d0048c8``, read in place. The placement in
+``build/ajloun_hdr`` was still the earlier interim top when these runs were
+made. The four-state run used the RTL at commit ``1ec26a8``.
 
 =============  ===========================  ===========================  ======================
 Check          Figure                       Value                        Verdict
 =============  ===========================  ===========================  ======================
 four_state     unknown output samples       0 (1,042 core, 243 cfg)      PASS
-scan_shift     chain lengths                401 to 402, all 16 chains    PASS
-targets        ``placed_cells``             71,831 and 7 SRAMs           ok (ceiling 100,000)
-targets        ``slvt_pct``                 17.8                         ok (limit 35)
-targets        ``clock_gated_flops_pct``    52.0 (3 clock gates)         reported
-targets        slice sites                  no routed database           FAIL, missing
-                                                                         ``6_final.odb``
+scan_shift     chain lengths                787 to 788, 12,598 flops     PASS (56 s)
+targets        ``placed_cells``             65,742 and 7 SRAMs           ok (ceiling 100,000)
+targets        ``slvt_pct``                 3.6                          ok (limit 35)
+targets        ``clock_gated_flops_pct``    95.3 (292 clock gates)       reported
+targets        slice sites                  4,832 registers, none moved  ok at placement only
 targets        clock latency and skew       no clock tree database       FAIL, missing
                                                                          ``4_cts.odb``
 =============  ===========================  ===========================  ======================
+
+The slice figure compares ``3_1_slices.odb`` with ``3_place.odb``, because no
+routed database exists yet. The clock tree item was tried once on a tree that
+``clock_tree_synthesis`` built on the interim placement under
+``build/checks/trial``. It reported 6,358 ``clk`` sinks with 373 to 524 ps of
+insertion (skew 151 ps) and 81 ``cfg_clk`` sinks with 99 to 107 ps, which
+shows that the item reads a built tree. These are not figures of the design.
 
 Seen failing
 ------------
