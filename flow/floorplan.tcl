@@ -9,9 +9,6 @@ read_lef $tech_lef
 foreach path [concat $cell_lefs $macro_lefs] {
   read_lef $path
 }
-foreach path [concat $liberty(SS) $macro_liberty] {
-  read_liberty $path
-}
 read_verilog $build_dir/1_synth.v
 link_design $design
 set block [ord::get_db_block]
@@ -31,9 +28,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the die from the core target
-# The die is 0.81 j wide and 0.54 j tall, so that both edges hold whole sites and row pairs at exactly 1.5:1.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# Size the die for the starting utilization
+# The die is 0.81 j wide and 0.54 j tall, so that both edges hold whole sites and row pairs at exactly 1.5:1,
+# and the core lies one margin inside it. The j that comes nearest the target wins.
 set best_j 0
 set best_error 1.0
 for {set j 100} {$j < 2000} {incr j} {
@@ -60,8 +57,9 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Macro placement grid
-# Macro origins sit on multiples of 2.16 um in y (rows of 0.27 and M4 tracks of 0.048, so every macro pin lies on a track)
-# and of 0.432 um in x (sites of 0.054 and M5 tracks of 0.048).
+# Macro origins sit on whole M4 tracks of 0.048 um in y, so that every macro pin lies on a track, and on
+# multiples of 0.432 um in x (sites of 0.054 and M5 tracks of 0.048). Bands start on multiples of 2.16 um,
+# which are whole rows as well.
 proc snap {value pitch {offset 0.0}} {
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
@@ -115,7 +113,8 @@ set column_east [expr {$core_x0 + $bank_width + $bank_channel}]
 
 # South row of row memories
 # Macros stand back to back in pairs, so that each channel serves the pin sides of two macros: raw0 faces the
-# weight channel, raw1 and raw2 share one channel, and feat0 and feat1 share the next.
+# weight channel, raw1 and raw2 share one channel, and feat0 and feat1 share the next. A shared channel of
+# 12.96 um takes the registers at 282 pins and room for the hold buffers that the memory inputs will need.
 set row_channel 12.96
 set south_row {
   u_raw_rows0     R0 0
@@ -124,7 +123,7 @@ set south_row {
   u_feature_rows0 MY 0
   u_feature_rows1 R0 1
 }
-# A macro that follows its partner starts at the next grid line, 0.56 um further east.
+# A macro that follows its partner starts at the next grid line east of it.
 set x [snap $column_east 0.432]
 foreach {wrapper orientation channel} $south_row {
   if {$channel} {
@@ -157,46 +156,43 @@ proc bus_ports {pattern} {
   return $names
 }
 
-# North edge, one stream interface after the other from west
-# Each interface runs west to east as tdata bit 0 upward, then tlast, tuser, tvalid and tready.
-proc place_north {names center pitch} {
-  upvar die_height die_height vertical_width vertical_width track_pitch track_pitch track_offset track_offset
-  upvar pin_layer_vertical layer
-  set x [snap [expr {$center - $pitch * ([llength $names] - 1) / 2.0}] $track_pitch $track_offset]
+# Spread pins along an edge
+# Pins are centred on the given point and lie on the edge's tracks.
+proc place_edge_pins {edge names center pitch} {
+  global die_height track_pitch track_offset vertical_width horizontal_width pin_layer_vertical pin_layer_horizontal
+  set start [snap [expr {$center - $pitch * ([llength $names] - 1) / 2.0}] $track_pitch $track_offset]
   foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list $x $die_height] \
-      -pin_size [list $vertical_width 0.4] -force_to_die_boundary
-    set x [expr {$x + $pitch}]
+    if {$edge eq "north"} {
+      place_pin -pin_name $name -layer $pin_layer_vertical -location [list $start $die_height] \
+        -pin_size [list $vertical_width 0.4] -force_to_die_boundary
+    } else {
+      place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $start] \
+        -pin_size [list 0.4 $horizontal_width] -force_to_die_boundary
+    }
+    set start [expr {$start + $pitch}]
   }
 }
 
+# North edge, one stream interface after the other from west
+# Each interface runs west to east as tdata bit 0 upward, then tlast, tuser, tvalid and tready, and sits over
+# the logic that serves it: weights over the west column, raw input over the lanes, HDR output over the east.
 set north_pitch [expr {8 * $track_pitch}]
 set weight_pins [concat [bus_ports wgt_tdata*] wgt_tlast wgt_tvalid wgt_tready]
 set raw_pins [concat [bus_ports raw_tdata*] raw_tlast raw_tuser raw_tvalid raw_tready]
 set hdr_pins [concat [bus_ports hdr_tdata*] hdr_tlast hdr_tuser hdr_tvalid hdr_tready]
-place_north $weight_pins [expr {($core_x0 + $column_east) / 2}] $north_pitch
-place_north $raw_pins [expr {($column_east + $row_east) / 2}] $north_pitch
-place_north $hdr_pins [expr {($row_east + $core_x1) / 2}] $north_pitch
+place_edge_pins north $weight_pins [expr {($core_x0 + $column_east) / 2}] $north_pitch
+place_edge_pins north $raw_pins [expr {($column_east + $row_east) / 2}] $north_pitch
+place_edge_pins north $hdr_pins [expr {($row_east + $core_x1) / 2}] $north_pitch
 
 # West edge
-# The register port and its clock sit under the banks, the core clock and reset at mid-height, and scan over the banks.
-proc place_west {names center pitch} {
-  upvar horizontal_width horizontal_width track_pitch track_pitch track_offset track_offset
-  upvar pin_layer_horizontal layer
-  set y [snap [expr {$center - $pitch * ([llength $names] - 1) / 2.0}] $track_pitch $track_offset]
-  foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list 0 $y] \
-      -pin_size [list 0.4 $horizontal_width] -force_to_die_boundary
-    set y [expr {$y + $pitch}]
-  }
-}
-
+# The register port and its clock sit under the banks, the core clock and reset at mid-height, and scan over
+# the banks.
 set register_pins [concat cfg_clk cfg_rst_n reg_req reg_write [bus_ports reg_addr*] [bus_ports reg_wdata*] \
   reg_ack reg_err reg_irq [bus_ports reg_rdata*]]
-place_west $register_pins [expr {($core_y0 + $bank1_y) / 2}] [expr {3 * $track_pitch}]
-place_west {clk rst_n} [expr {$die_height / 2}] [expr {4 * $track_pitch}]
 set scan_pins [concat scan_en [bus_ports scan_in*] [bus_ports scan_out*]]
-place_west $scan_pins [expr {($bank0_y + $bank_height + $core_y1) / 2}] [expr {4 * $track_pitch}]
+place_edge_pins west $register_pins [expr {($core_y0 + $bank1_y) / 2}] [expr {3 * $track_pitch}]
+place_edge_pins west {clk rst_n} [expr {$die_height / 2}] [expr {4 * $track_pitch}]
+place_edge_pins west $scan_pins [expr {($bank0_y + $bank_height + $core_y1) / 2}] [expr {4 * $track_pitch}]
 
 # Every port must have a place
 set unplaced {}

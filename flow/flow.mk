@@ -6,7 +6,9 @@ FLOW_BUILD := build/$(FLOW_DESIGN)
 FLOW_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILE ?= constraints/func.sdc
-OPENROAD_RUN := openroad -exit -no_init -threads 4
+
+# Every tool run has a time limit, so that a hung stage fails.
+OPENROAD_RUN := timeout 3600 openroad -exit -no_init -threads 4
 
 # Yosys's ABC hangs when TMPDIR is long and TERM is unset, as in CI.
 export FLOW_HOME
@@ -46,7 +48,7 @@ $(FLOW_BUILD)/synth.stamp: FORCE
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp | $(FLOW_BUILD)/lib/unpacked
 	@mkdir -p $(FLOW_BUILD)/reports
 	@echo "flow: synthesis"
-	@RTL_FILES="$(abspath $(RTL_FILES))" yosys -c flow/synth.tcl > $(FLOW_BUILD)/logs/1_synth.log 2>&1 \
+	@RTL_FILES="$(abspath $(RTL_FILES))" timeout 1800 yosys -c flow/synth.tcl > $(FLOW_BUILD)/logs/1_synth.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
 	@grep -h 'synth: ' $(FLOW_BUILD)/logs/1_synth.log
 

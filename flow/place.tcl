@@ -96,6 +96,8 @@ source $flow_dir/slices.tcl
 write_db $build_dir/3_1_slices.odb
 
 # Global placement
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Chains by location

@@ -18,9 +18,13 @@ proc replace_scan_flops {block} {
   }
   set enable_net [$enable_term getNet]
   set count 0
+  set left_out {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^(DFFHQNx\d)(_ASAP7_75t_\w+)$} $master_name -> flop suffix]} {
+      if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+        lappend left_out $inst
+      }
       continue
     }
     if {![dict exists $scan_flop_map $flop]} {
@@ -44,6 +48,15 @@ proc replace_scan_flops {block} {
     incr count
   }
   puts "scan: $count flops replaced"
+
+  # Only the flops with an asynchronous clear stay out, since no scan flop has one.
+  foreach inst $left_out {
+    set master_name [[$inst getMaster] getName]
+    if {![string match DFFASR* $master_name]} {
+      error "scan: [$inst getName] ($master_name) has no scan twin"
+    }
+    puts "scan: [$inst getName] left out of the chains"
+  }
   return $count
 }
 

@@ -30,7 +30,7 @@ foreach master $macro_masters {
 }
 
 # Timing views by corner
-# The kit ships most cell views gzipped; the Makefile unpacks run-time copies into lib/ because ABC reads no gzip.
+# The kit ships most cell views gzipped and ABC reads no gzip, so the Makefile unpacks run-time copies into lib/.
 set lib_dir $build_dir/lib
 set corners {SS FF}
 foreach corner $corners {
