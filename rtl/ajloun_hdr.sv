@@ -162,7 +162,8 @@ module ajloun_hdr #(
   // Stream front end
   logic         quad_valid;
   logic [47:0]  quad;
-  logic         quad_first;
+  logic         start_offered;
+  logic         start_admit;
   logic         quad_take;
   logic         take_first;
   logic         take_last;
@@ -188,12 +189,13 @@ module ajloun_hdr #(
     .frame_height            (frame_height),
     .quad_valid              (quad_valid),
     .quad                    (quad),
-    .quad_first              (quad_first),
     .quad_take               (quad_take),
     .take_first              (take_first),
     .take_last               (take_last),
     .frame_active            (frame_active),
     .frame_start             (frame_start),
+    .start_offered           (start_offered),
+    .start_admit             (start_admit),
     .output_reserve          (output_reserve),
     .output_room             (output_room),
     .hdr_valid               (hdr_valid),
@@ -243,7 +245,8 @@ module ajloun_hdr #(
     .commit_apply           (commit_apply),
     .quad_valid             (quad_valid),
     .quad                   (quad),
-    .quad_first             (quad_first),
+    .start_offered          (start_offered),
+    .start_admit            (start_admit),
     .quad_take              (quad_take),
     .take_first             (take_first),
     .take_last              (take_last),

@@ -15,7 +15,8 @@ module row_sequencer (
   // quad queue in stream_frontend
   input  logic         quad_valid,
   input  logic [47:0]  quad,
-  input  logic         quad_first,
+  input  logic         start_offered,
+  output logic         start_admit,
   output logic         quad_take,
   output logic         take_first,
   output logic         take_last,
@@ -199,7 +200,7 @@ module row_sequencer (
 
       case (state_q)
         IDLE: begin
-          if (control_enable & quad_valid & quad_first) begin
+          if (control_enable & start_offered) begin
             state_q <= SWAP;
           end
         end
@@ -225,7 +226,7 @@ module row_sequencer (
           end
         end
         START: begin
-          state_q <= RUN;
+          state_q <= WAIT;
           cycle_q <= 4'd0;
           first_slot_q <= 1'b1;
           done_seen_q <= 1'b0;
@@ -270,6 +271,7 @@ module row_sequencer (
   assign swap_request = state_q == SWAP;
   assign commit_apply = (state_q == COMMIT) & commit_pending;
   assign parameter_copy_request = state_q == COPY;
+  assign start_admit = state_q == COPY;
   assign frame_start = state_q == START;
 
   // Slot outputs

@@ -20,12 +20,13 @@ module stream_frontend (
   // quad queue head towards row_sequencer
   output logic        quad_valid,
   output logic [47:0] quad,
-  output logic        quad_first,
   input  logic        quad_take,
   input  logic        take_first,
   input  logic        take_last,
   input  logic        frame_active,
   input  logic        frame_start,
+  output logic        start_offered,
+  input  logic        start_admit,
 
   // output reservations
   input  logic        output_reserve,
@@ -55,11 +56,13 @@ module stream_frontend (
   logic [47:0] pin_data_q;
   logic        pin_last_q;
   logic        pin_user_q;
+  logic        pin_offer_q;
   logic        pin_valid_q;
   logic        raw_ready_q;
 
   // Capture the data pins on every edge so that nothing but a flop sits
-  // behind them; pin_valid_q says whether the capture was a transfer.
+  // behind them. pin_valid_q says whether the capture was a transfer, and
+  // pin_offer_q shows a quad that is still waiting at the pins.
   always_ff @(posedge clk) begin
     pin_data_q <= raw_tdata;
     pin_last_q <= raw_tlast;
@@ -68,8 +71,10 @@ module stream_frontend (
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      pin_offer_q <= 1'b0;
       pin_valid_q <= 1'b0;
     end else begin
+      pin_offer_q <= raw_tvalid;
       pin_valid_q <= raw_tvalid & raw_ready_q;
     end
   end
@@ -107,7 +112,6 @@ module stream_frontend (
 
   assign head = queue[queue_read_pointer_q];
   assign quad_valid = queue_count_q != 2'd0;
-  assign quad_first = head[49];
 
   // Drop a quad without raw_tuser while no frame runs
   assign discard = quad_valid & ~head[49] & ~frame_active;
@@ -164,25 +168,36 @@ module stream_frontend (
     end
   end
 
+  // Look at a quad that waits at the pins while no frame runs. A frame
+  // start stays outside until the frame can start, so that a core reset
+  // in between does not lose it, and any other quad is taken and dropped.
+  logic [2:0] queue_held;
+  logic       waiting;
+  logic       stray_take;
+
+  assign queue_held = {1'b0, queue_count_q} + 3'(pin_valid_q) + 3'(raw_ready_q);
+  assign waiting = ~frame_active & pin_offer_q & ~pin_valid_q & (queue_held == 3'd0);
+  assign start_offered = waiting & pin_user_q;
+  assign stray_take = waiting & ~pin_user_q;
+
   // Ready for the next cycle only if a beat taken now still fits. A
   // transfer is assumed whenever ready is high, which keeps raw_tvalid out
-  // of this flop. Outside a frame the block takes one quad at a time, and
-  // after the last quad of a frame it takes none until the frame has drained.
-  logic [2:0] queue_after;
-  logic       input_closing;
+  // of this flop, and a quad leaving the queue counts only from the next
+  // cycle on. After the last quad of a frame no quad is taken until the
+  // frame has drained.
+  logic input_closing;
 
-  assign queue_after = {1'b0, queue_count_q} + 3'(pin_valid_q) + 3'(raw_ready_q) - 3'(queue_pop);
   assign input_closing = input_done_q
                        | (input_at_last & (pin_valid_q | raw_ready_q))
                        | (input_at_second_last & pin_valid_q & raw_ready_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      raw_ready_q <= 1'b1;
+      raw_ready_q <= 1'b0;
     end else if (frame_active) begin
-      raw_ready_q <= (queue_after <= 3'd1) & ~input_closing;
+      raw_ready_q <= (queue_held <= 3'd1) & ~input_closing;
     end else begin
-      raw_ready_q <= queue_after == 3'd0;
+      raw_ready_q <= start_admit | stray_take;
     end
   end
 
