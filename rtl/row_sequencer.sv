@@ -97,23 +97,23 @@ module row_sequencer (
     logic bottom;
   } flags_t;
 
-  state_t    state_q;
-  logic [3:0] cycle_q;
-  logic      continue_q;
-  logic      first_slot_q;
-  logic      done_seen_q;
+  state_t      state_q;
+  logic [3:0]  cycle_q;
+  logic        continue_q;
+  logic        first_slot_q;
+  logic        done_seen_q;
   logic [8:0]  width_last_q;
   logic [11:0] height_last_q;
-  position_t position_q;
-  position_t next_position_q;
-  position_t advanced;
-  flags_t    flags_q;
-  flags_t    next_flags_q;
-  flags_t    next_flags;
-  logic      slot_start;
-  logic      slot_end;
-  logic      next_ready;
-  logic      pending_ready;
+  position_t   position_q;
+  position_t   next_position_q;
+  position_t   advanced;
+  flags_t      flags_q;
+  flags_t      next_flags_q;
+  flags_t      next_flags;
+  logic        slot_start;
+  logic        slot_end;
+  logic        next_ready;
+  logic        pending_ready;
 
   // Step one slot in raster order. The apply position stays at the
   // origin until the lag has run out.
@@ -304,11 +304,11 @@ module row_sequencer (
   end
 
   // Column read, shift and write back
-  logic        command_enable_q;
-  logic        command_write_q;
-  logic [7:0]  command_address_q;
-  logic        column_load;
-  logic        column_clk;
+  logic         command_enable_q;
+  logic         command_write_q;
+  logic [7:0]   command_address_q;
+  logic         column_load;
+  logic         column_clk;
   logic [239:0] column_q;
 
   always_ff @(posedge clk) begin
