@@ -171,6 +171,11 @@ module ajloun_hdr_tb;
   } expected_beat_t;
 
   raw_beat_t      raw_queue [$];
+  raw_beat_t      raw_next;
+  bit             raw_valid_next;
+  weight_beat_t   weight_next;
+  bit             weight_valid_next;
+  bit             ready_next;
   weight_beat_t   weight_queue [$];
   expected_beat_t expected_queue [$];
 
@@ -226,6 +231,8 @@ module ajloun_hdr_tb;
   realtime     register_request_time;
   realtime     register_ack_time;
   bit          config_reset_done;
+  realtime     fall_time;
+  realtime     rise_time;
 
   // Pending register copy as written
   logic [31:0] pending_value [0:255];
@@ -267,6 +274,11 @@ module ajloun_hdr_tb;
 
   function automatic bit random_percent(input int percent);
     return (next_random() % 100) < percent;
+  endfunction
+
+  function automatic string reset_edge_text();
+    if (!rst_n) return $sformatf("clk edge %0d after rst_n fell", core_low_edges);
+    return $sformatf("clk edge %0d after rst_n rose", core_high_edges);
   endfunction
 
   task automatic wait_cycles(input int count);
@@ -411,68 +423,75 @@ module ajloun_hdr_tb;
   //--------------------------------------------------------------------------
 
   // Present the queue head until it is taken, since a test may replace the queue during a reset
-  always @(posedge clk) begin
+  function automatic void step_raw_source();
     bit accepted;
     accepted = raw_tvalid && raw_tready;
     if (accepted) begin
-      if (checks_on && core_closed) fail("raw quad accepted while the core is in reset");
+      if (checks_on && core_closed) fail($sformatf("raw quad accepted while the core is in reset (%s)", reset_edge_text()));
       if (raw_tuser) frame_first_raw_cycle = cycle_count;
       void'(raw_queue.pop_front());
       raw_accepted++;
     end
     if (raw_tvalid && !accepted && raw_queue.size() != 0) begin
-      raw_tuser <= raw_queue[0].user;
-      raw_tlast <= raw_queue[0].last;
-      raw_tdata <= raw_queue[0].data;
+      raw_next = raw_queue[0];
+      raw_valid_next = 1'b1;
     end else if (raw_gap_count > 0) begin
       raw_gap_count--;
-      raw_tvalid <= 1'b0;
+      raw_valid_next = 1'b0;
     end else if (raw_queue.size() != 0 && raw_gap_percent > 0 && random_percent(raw_gap_percent)) begin
       raw_gap_count = random_range(0, raw_gap_max - 1);
-      raw_tvalid <= 1'b0;
+      raw_valid_next = 1'b0;
     end else if (raw_queue.size() != 0) begin
-      raw_tvalid <= 1'b1;
-      raw_tuser <= raw_queue[0].user;
-      raw_tlast <= raw_queue[0].last;
-      raw_tdata <= raw_queue[0].data;
+      raw_next = raw_queue[0];
+      raw_valid_next = 1'b1;
     end else begin
-      raw_tvalid <= 1'b0;
-      raw_tuser <= random_bit();
-      raw_tlast <= random_bit();
-      raw_tdata <= {16'(next_random()), 32'(next_random())};
+      raw_next = {random_bit(), random_bit(), 16'(next_random()), 32'(next_random())};
+      raw_valid_next = 1'b0;
     end
+  endfunction
+
+  // Drive every DUT input on the falling edge, away from the edge that samples it
+  always @(negedge clk) begin
+    raw_tvalid = raw_valid_next;
+    raw_tuser = raw_next.user;
+    raw_tlast = raw_next.last;
+    raw_tdata = raw_next.data;
   end
 
   //--------------------------------------------------------------------------
   // Weight stream source
   //--------------------------------------------------------------------------
 
-  always @(posedge clk) begin
+  function automatic void step_weight_source();
     bit accepted;
     accepted = wgt_tvalid && wgt_tready;
     if (accepted) begin
-      if (checks_on && core_closed) fail("weight beat accepted while the core is in reset");
+      if (checks_on && core_closed) fail($sformatf("weight beat accepted while the core is in reset (%s)", reset_edge_text()));
       void'(weight_queue.pop_front());
       weight_accepted++;
     end
     if (wgt_tvalid && !accepted && weight_queue.size() != 0) begin
-      wgt_tlast <= weight_queue[0].last;
-      wgt_tdata <= weight_queue[0].data;
+      weight_next = weight_queue[0];
+      weight_valid_next = 1'b1;
     end else if (weight_gap_count > 0) begin
       weight_gap_count--;
-      wgt_tvalid <= 1'b0;
+      weight_valid_next = 1'b0;
     end else if (weight_queue.size() != 0 && weight_gap_percent > 0 && random_percent(weight_gap_percent)) begin
       weight_gap_count = random_range(0, weight_gap_max - 1);
-      wgt_tvalid <= 1'b0;
+      weight_valid_next = 1'b0;
     end else if (weight_queue.size() != 0) begin
-      wgt_tvalid <= 1'b1;
-      wgt_tlast <= weight_queue[0].last;
-      wgt_tdata <= weight_queue[0].data;
+      weight_next = weight_queue[0];
+      weight_valid_next = 1'b1;
     end else begin
-      wgt_tvalid <= 1'b0;
-      wgt_tlast <= random_bit();
-      wgt_tdata <= {32'(next_random()), 32'(next_random())};
+      weight_next = {random_bit(), 32'(next_random()), 32'(next_random())};
+      weight_valid_next = 1'b0;
     end
+  endfunction
+
+  always @(negedge clk) begin
+    wgt_tvalid = weight_valid_next;
+    wgt_tlast = weight_next.last;
+    wgt_tdata = weight_next.data;
   end
 
   //--------------------------------------------------------------------------
@@ -480,7 +499,7 @@ module ajloun_hdr_tb;
   //--------------------------------------------------------------------------
 
   // Drive the ready pattern
-  always @(posedge clk) begin
+  function automatic void step_ready();
     int mode;
     if (ready_mode == READY_MIXED) begin
       if (ready_mode_count <= 0) begin
@@ -494,39 +513,39 @@ module ajloun_hdr_tb;
       mode = ready_mode;
     end
     case (mode)
-      READY_ALWAYS: hdr_tready <= 1'b1;
-      READY_LOW: hdr_tready <= 1'b0;
-      READY_RANDOM: hdr_tready <= random_percent(ready_percent);
+      READY_ALWAYS: ready_next = 1'b1;
+      READY_LOW: ready_next = 1'b0;
+      READY_RANDOM: ready_next = random_percent(ready_percent);
       READY_PULSES: begin
         if (ready_count <= 0) begin
-          hdr_tready <= 1'b1;
+          ready_next = 1'b1;
           ready_count = random_range(1, 40);
         end else begin
-          hdr_tready <= 1'b0;
+          ready_next = 1'b0;
           ready_count--;
         end
       end
       READY_HOLDS: begin
         if (ready_count == 0) ready_count = -random_range(50, 400);
         if (ready_count < 0) begin
-          hdr_tready <= 1'b0;
+          ready_next = 1'b0;
           ready_count++;
           if (ready_count == 0) ready_count = random_range(1, 60);
         end else begin
-          hdr_tready <= 1'b1;
+          ready_next = 1'b1;
           ready_count--;
         end
       end
-      default: hdr_tready <= 1'b1;
+      default: ready_next = 1'b1;
     endcase
+  endfunction
+
+  always @(negedge clk) begin
+    hdr_tready = ready_next;
   end
 
-  // Check every output beat against the expected queue
-  always @(posedge clk) begin
-    expected_beat_t expected;
-    cycle_count++;
-
-    // Track the core reset window
+  // Count clk edges since rst_n last changed
+  function automatic void track_core_reset();
     if (!rst_n) begin
       if (core_high_edges != 0) core_low_edges = 0;
       core_high_edges = 0;
@@ -535,8 +554,13 @@ module ajloun_hdr_tb;
       core_high_edges++;
     end
     core_closed = rst_n ? (core_low_edges >= 4 && core_high_edges <= 4) : (core_low_edges >= 4);
+  endfunction
 
-    if (checks_on && core_closed && hdr_tvalid) fail("hdr_tvalid is 1 while the core is in reset");
+  // Check every output beat against the expected queue
+  function automatic void check_output();
+    expected_beat_t expected;
+
+    if (checks_on && core_closed && hdr_tvalid) fail($sformatf("hdr_tvalid is 1 while the core is in reset (%s)", reset_edge_text()));
 
     // The weight port opens in the first cycle after reset and stays open
     if (checks_on && rst_n && core_low_edges >= 4 && core_high_edges == 6 && !wgt_tready)
@@ -604,6 +628,16 @@ module ajloun_hdr_tb;
       end
     end
 
+  endfunction
+
+  // Run every rising-edge step in one process, in a fixed order, so that each sees this edge's reset window
+  always @(posedge clk) begin
+    cycle_count++;
+    track_core_reset();
+    step_raw_source();
+    step_weight_source();
+    step_ready();
+    check_output();
     if (checks_on && cycle_count > watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
       $display("BENCH FAIL");
@@ -630,7 +664,7 @@ module ajloun_hdr_tb;
 
     // Four-phase rules, away from a configuration reset
     if (checks_on && cfg_rst_n && config_high_edges > 5) begin
-      if (reg_ack && !reg_ack_seen && !reg_req) fail("reg_ack rose without a request");
+      if (reg_ack && !reg_ack_seen && !reg_req_seen) fail("reg_ack rose without a request");
       if (!reg_ack && reg_ack_seen && reg_req_seen) fail("reg_ack fell while reg_req was still 1");
       if (reg_ack && reg_ack_seen && (reg_rdata != reg_rdata_seen || reg_err != reg_err_seen))
         fail("reg_rdata or reg_err changed while reg_ack was 1");
@@ -648,41 +682,41 @@ module ajloun_hdr_tb;
   task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data, output logic error);
     int count;
-    @(posedge cfg_clk);
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    @(negedge cfg_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
     register_request_time = $realtime;
 
     // Wait for the acknowledge
     count = 0;
     do begin
-      @(posedge cfg_clk);
+      @(negedge cfg_clk);
       count++;
     end while (!reg_ack && count < 500);
     if (!reg_ack) begin
       fail($sformatf("no reg_ack for %s of 0x%02h after %0d cycles", write ? "write" : "read", address, count));
       read_data = 32'h0;
       error = 1'b1;
-      reg_req <= 1'b0;
+      reg_req = 1'b0;
       return;
     end
     read_data = reg_rdata;
     error = reg_err;
     register_ack_time = $realtime;
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
 
     // Finish the handshake
     count = 0;
     do begin
-      @(posedge cfg_clk);
+      @(negedge cfg_clk);
       count++;
     end while (reg_ack && count < 500);
     if (reg_ack) fail($sformatf("reg_ack stuck at 1 after the access to 0x%02h", address));
-    reg_write <= random_bit();
-    reg_addr <= 8'(next_random());
-    reg_wdata <= next_random();
+    reg_write = random_bit();
+    reg_addr = 8'(next_random());
+    reg_wdata = next_random();
   endtask
 
   function automatic void remember_write(input logic [7:0] address, input logic [31:0] data);
@@ -734,6 +768,7 @@ module ajloun_hdr_tb;
 
   task automatic check_irq_line(input logic expected);
     wait_config_cycles(6);
+    @(negedge cfg_clk);
     if (reg_irq !== expected) fail($sformatf("reg_irq is %0d, expected %0d", reg_irq, expected));
   endtask
 
@@ -769,6 +804,13 @@ module ajloun_hdr_tb;
     for (int n = 0; n < 64; n++) write_if_changed(ADDR_TABLE_A + 8'(n), 32'(case_tables[128 * f + n][7:0]));
     for (int n = 0; n < 64; n++) write_if_changed(ADDR_TABLE_B + 8'(n), 32'(case_tables[128 * f + 64 + n][7:0]));
     if (commit) write_register(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_COMMIT);
+  endtask
+
+  // Send a whole set and wait until the block has taken it, so that the next frame start swaps it in
+  task automatic load_set(input int set);
+    push_weight_set(set);
+    wait_weights_drained(20 * SET_BEATS, "weight set");
+    wait_cycles(4);
   endtask
 
   // Queue a weight set, cut short or run long with the last flag at beat last_beat
@@ -846,6 +888,18 @@ module ajloun_hdr_tb;
     return 16 * (frame_width[f] * (frame_height[f] + 2) + 40) + 200;
   endfunction
 
+  // Poll STATUS until the frame has started
+  task automatic wait_frame_active(input string what);
+    logic [31:0] status;
+    int          count;
+    count = 0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      count++;
+    end while (!status[0] && count < 200);
+    if (!status[0]) fail($sformatf("%s: FRAME_ACTIVE never set", what));
+  endtask
+
   // Check that no raw quad is taken and no output appears for a while
   task automatic check_held(input int cycles, input string what);
     longint raw_before;
@@ -888,6 +942,11 @@ module ajloun_hdr_tb;
     wgt_tdata = 64'h0;
     wgt_tlast = 1'b0;
     hdr_tready = 1'b0;
+    raw_next = '0;
+    raw_valid_next = 1'b0;
+    weight_next = '0;
+    weight_valid_next = 1'b0;
+    ready_next = 1'b0;
     reg_req = 1'b0;
     reg_write = 1'b0;
     reg_addr = 8'h0;
@@ -943,7 +1002,6 @@ module ajloun_hdr_tb;
 
   // Random ready, ready pulses, long holds and gaps in both input streams
   task automatic test_back_pressure();
-    longint started;
     raw_gap_percent = 30;
     raw_gap_max = 40;
     weight_gap_percent = 20;
@@ -953,7 +1011,7 @@ module ajloun_hdr_tb;
 
     // Run the phase frames with a commit between each
     load_case("phases");
-    push_weight_set(frame_set[0]);
+    load_set(frame_set[0]);
     for (int f = 0; f < case_frames; f++) begin
       program_frame(f);
       push_frame(f);
@@ -966,10 +1024,9 @@ module ajloun_hdr_tb;
     program_frame(0);
     push_weight_set(frame_set[0]);
     wait_weights_drained(4000, "first set");
-    started = raw_accepted;
     push_frame(0);
-    wait (raw_accepted > started + 4);
-    push_weight_set(frame_set[1]);
+    wait_frame_active("three_frames frame 0");
+    load_set(frame_set[1]);
     program_frame(1);
     push_frame(1);
     program_frame(2);
@@ -986,7 +1043,7 @@ module ajloun_hdr_tb;
     push_weight_set(frame_set[0]);
     wait_weights_drained(2000, "first set");
     push_frame(0);
-    wait (raw_accepted > 0);
+    wait_frame_active("frame 0");
     note("frame 0 started, loading the next set and parameters");
     push_weight_set(frame_set[1]);
     program_frame(1);
@@ -1011,7 +1068,7 @@ module ajloun_hdr_tb;
     wait_weights_drained(2000, "set A");
     check_register(ADDR_STATUS, STATUS_SET_PENDING);
     push_frame(0);
-    wait (raw_accepted > 0);
+    wait_frame_active("frame 0");
     push_weight_set(frame_set[1]);
     wait_weights_drained(2000, "set B");
     wait_cycles(4);
@@ -1032,9 +1089,8 @@ module ajloun_hdr_tb;
   // Run every frame of a case in turn, loading each new set before its frame
   task automatic run_case(input string name);
     load_case(name);
-    push_weight_set(frame_set[0]);
     for (int f = 0; f < case_frames; f++) begin
-      if (f > 0 && frame_set[f] != frame_set[f - 1]) push_weight_set(frame_set[f]);
+      if (f == 0 || frame_set[f] != frame_set[f - 1]) load_set(frame_set[f]);
       program_frame(f);
       push_frame(f);
       wait_output_done(frame_cycles(f) + 8000, name);
@@ -1070,6 +1126,7 @@ module ajloun_hdr_tb;
     push_weight_set(0);
     wait_weights_drained(4000, "set 0");
     push_frame(0);
+    wait_frame_active("frame 0");
     push_weight_set(1);
     wait (hdr_received >= 1);
     wait_cycles(random_range(0, 12));
@@ -1133,6 +1190,7 @@ module ajloun_hdr_tb;
     push_weight_set(0);
     wait_weights_drained(2000, "set 0");
     push_frame(0);
+    wait_frame_active("frame 0");
     push_weight_set(1);
     push_frame(1);
 
@@ -1202,8 +1260,9 @@ module ajloun_hdr_tb;
 
   // Core reset in each phase of a register read and write
   task automatic test_handshake_reset();
-    realtime fall_time;
-    realtime rise_time;
+    string   timing;
+    realtime request_time;
+    realtime ack_time;
     int      before_count;
     int      after_count;
     before_count = 0;
@@ -1248,26 +1307,30 @@ module ajloun_hdr_tb;
       forget_pending();
       wait_cycles(10);
       if (error) fail($sformatf("access refused around a core reset (step %0d)", step));
+      request_time = register_request_time;
+      ack_time = register_ack_time;
+      timing = $sformatf("step %0d: request %0.1f ns, acknowledge %0.1f ns, rst_n low %0.1f to %0.1f ns",
+                         step, request_time, ack_time, fall_time, rise_time);
 
       // Judge the outcome
       if (!write) begin
         if (value != HEIGHT_BEFORE && value != HEIGHT_RESET)
-          fail($sformatf("read around a core reset returned %h, expected %h or %h (step %0d)", value, HEIGHT_BEFORE, HEIGHT_RESET, step));
-        else if (register_ack_time < fall_time && value != HEIGHT_BEFORE)
-          fail($sformatf("read acknowledged before the core reset returned %h (step %0d)", value, step));
-        else if (register_request_time > fall_time + 4 * period_ns && value != HEIGHT_RESET)
-          fail($sformatf("read issued during the core reset returned %h (step %0d)", value, step));
+          fail($sformatf("read around a core reset returned %h, expected %h or %h (%s)", value, HEIGHT_BEFORE, HEIGHT_RESET, timing));
+        else if (ack_time < fall_time && value != HEIGHT_BEFORE)
+          fail($sformatf("read acknowledged before the core reset returned %h (%s)", value, timing));
+        else if (request_time > fall_time + 4 * period_ns && value != HEIGHT_RESET)
+          fail($sformatf("read issued during the core reset returned %h (%s)", value, timing));
       end else begin
         read_register(ADDR_FRAME_HEIGHT, value);
         if (value != HEIGHT_BEFORE && value != HEIGHT_RESET)
-          fail($sformatf("register holds %h after a write around a core reset (step %0d)", value, step));
-        else if (register_ack_time < fall_time && value != HEIGHT_RESET)
-          fail($sformatf("write acknowledged before the core reset survived it (step %0d)", step));
-        else if (register_request_time > fall_time + 4 * period_ns && value != HEIGHT_BEFORE)
-          fail($sformatf("write issued during the core reset was lost (step %0d)", step));
+          fail($sformatf("register holds %h after a write around a core reset (%s)", value, timing));
+        else if (ack_time < fall_time && value != HEIGHT_RESET)
+          fail($sformatf("write acknowledged before the core reset survived it (%s)", timing));
+        else if (request_time > fall_time + 4 * period_ns && value != HEIGHT_BEFORE)
+          fail($sformatf("write issued during the core reset was lost (%s)", timing));
       end
-      if (register_request_time > fall_time + 4 * period_ns && register_ack_time < rise_time)
-        fail($sformatf("access issued during the core reset was acknowledged before it ended (step %0d)", step));
+      if (request_time > fall_time + 4 * period_ns && ack_time < rise_time)
+        fail($sformatf("access issued during the core reset was acknowledged before it ended (%s)", timing));
       if (value == (write ? HEIGHT_RESET : HEIGHT_BEFORE)) before_count++;
       else after_count++;
     end
@@ -1538,7 +1601,7 @@ module ajloun_hdr_tb;
 
     // Updates written while idle apply at the next frame
     load_case("phases");
-    push_weight_set(frame_set[0]);
+    load_set(frame_set[0]);
     program_frame(0);
     push_frame(0);
     wait_output_done(frame_cycles(0) + 2000, "phase frame 0");
@@ -1684,6 +1747,19 @@ module ajloun_hdr_tb;
       "weight_rules": test_weight_rules();
       "registers": test_registers();
       "stream_errors": test_stream_errors();
+      "case": begin
+        string names;
+        int    first;
+        names = "small";
+        void'($value$plusargs("case=%s", names));
+        first = 0;
+        for (int i = 0; i <= names.len(); i++) begin
+          if (i == names.len() || names[i] == ",") begin
+            run_case(names.substr(first, i - 1));
+            first = i + 1;
+          end
+        end
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
