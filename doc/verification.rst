@@ -15,8 +15,10 @@ Running the bench
 
 ``make bench`` builds the bench with Verilator and runs all twelve runs
 through the sign-off command. To run one of them by hand while you debug, you
-can build it yourself (add the ASAP7 sequential cell model and
-``fakeram_256x64.v`` from the platform for the clock gates and the SRAMs):
+can build it yourself. Add the ASAP7 sequential cell model for the clock
+gates, and a copy of the platform's ``fakeram_256x64.v`` in which a write
+replaces the word, because the kit model ORs it into the old one and the row
+memories are rewritten every slot:
 
 .. code-block:: text
 
@@ -24,6 +26,10 @@ can build it yourself (add the ASAP7 sequential cell model and
        --top-module ajloun_hdr_tb <design.json files> tb/ajloun_hdr_tb.sv \
        --Mdir build/tb/obj -o tb
    build/tb/obj/tb +test=core_reset +period_ns=0.941
+
+You can also replay cases of your choice in sequence with
+``+test=case +case=narrow,two_rows``. That run is meant for debugging and is
+not one of the twelve.
 
 A run prints its steps as it goes. Every failed check prints one ``ERROR``
 line with the simulation time, and an output mismatch names the frame, the
@@ -63,7 +69,12 @@ Four-phase handshake                    ``reg_ack`` rises only with ``reg_req`` 
                                         a write's acknowledge.
 ======================================  ==================================================
 
-The sources present a beat until it is taken and drive random data while
+Every DUT input changes on the falling edge of its clock, and every DUT output
+is sampled on the rising edge by one process that updates the reset windows
+first. Note that Verilator with ``--timing`` lets a task that resumes on a
+rising edge make its nonblocking updates visible to other processes at that
+same edge, so driving inputs on the rising edge would race the design. The
+sources present a beat until it is taken and drive random data while
 ``tvalid`` is 0, so logic that samples data without ``tvalid`` shows as a
 mismatch. Output checks start only once the first reset has acted.
 
@@ -146,6 +157,44 @@ Run                 What it does                                         Review 
 
 DR-6, DR-8, DR-9 and DR-10 concern the layout and are covered by the flow's
 runs, not by the testbench.
+
+Results
+-------
+
+The bench was built with Verilator 5.046 from a clean export of commit
+``93efb58`` (RTL as of ``569d482``), with the ASAP7 sequential cell model and
+a copy of ``fakeram_256x64.v`` whose write replaces the word instead of ORing
+into it. All twelve runs pass and take about 6 s together.
+
+==================  ======  =========================================================
+Run                 Result  Figures and notes
+==================  ======  =========================================================
+``workload``        pass    ``FIGURE mpixel_per_s 265.7``, ``FIGURE cycles 24725``,
+                            output beats exactly 16 cycles apart
+``back_pressure``   pass    seed 1
+``back_to_back``    pass
+``weight_swap``     pass
+``edges``           pass
+``levels``          pass
+``core_reset``      pass
+``config_reset``    pass
+``handshake_reset`` pass    both outcomes (served before and after the reset) reached
+``weight_rules``    pass    6 of 10 sweep points took the new set, 4 the old
+``registers``       pass
+``stream_errors``   pass
+==================  ======  =========================================================
+
+Earlier RTL broke one interface rule, fixed in ``569d482``. A frame start
+that had to wait (``ENABLE`` at 0, or no complete set) was taken at the raw
+port instead of being held with ``raw_tready`` low. A core reset during the
+wait then lost that quad, and the next frame never started. A weight beat
+reported as taken on the fourth ``clk`` edge after ``rst_n`` rose was a bench
+fault instead, because the weight source read the reset window before it was
+updated for that edge.
+
+A bench check is shown to fail on bad input. A missing case folder, a
+``raw.hex`` cut short, and one flipped bit in ``hdr.hex`` each end the run in
+``BENCH FAIL`` with a line that names the file or the quad.
 
 What is not covered
 -------------------
