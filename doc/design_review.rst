@@ -34,15 +34,16 @@ named by their ``+test`` argument.
      - Two virtual-column slots and a drain end every frame. The swap, the
        parameter and table switch and the bias copy happen at the next frame
        start, after the drain.
-     - ``frames``: back-to-back frames with a new set and new gains between
-       them, and a single frame whose last beat carries ``hdr_tlast``.
+     - ``back_to_back``: back-to-back frames with a new set and new gains
+       between them. Every run ends on a single frame whose last beat must
+       carry ``hdr_tlast``.
    * - DR-3
      - Swapping whenever the inactive bank holds a complete set swaps back to
        the first set at the third frame.
      - serious
      - A pending flag, set by a complete set and cleared by a swap or by the
        first beat of a new set. Banks swap only when it is set.
-     - ``frames``: three frames with a second set loaded after the first.
+     - ``weight_swap``: three frames with a second set loaded after the first.
    * - DR-4
      - Replicating the edge quad takes a quad of the other color, so kernel
        apply mixes colors at every stripe edge. A model written from the same
@@ -59,7 +60,8 @@ named by their ``+test`` argument.
      - minor
      - Frame registers and both tables have pending copies, made active by
        ``COMMIT`` at the next frame start.
-     - ``frames`` and ``registers``: a table and gain change between frames.
+     - ``back_to_back`` and ``registers``: a table and gain change between
+       frames.
    * - DR-6
      - M6 and M8 are both horizontal, so M6 straps never meet the M8 and M9
        mesh, and the supply pins on M9 do not reach the rails.
@@ -76,7 +78,7 @@ named by their ``+test`` argument.
      - The handshake outputs are cleared by the same synchronous reset as the
        logic behind them, so a port closes on the edge on which its logic
        enters reset (see DR-14).
-     - ``core_reset`` and ``cfg_reset``: each reset alone in mid-traffic,
+     - ``core_reset`` and ``config_reset``: each reset alone in mid-traffic,
        with a beat offered at every edge and an access in the first cycle
        after reset.
    * - DR-8
@@ -107,7 +109,7 @@ named by their ``+test`` argument.
      - serious
      - ``hdr_tready`` drives the output register's load enable directly, the
        one port that is not registered.
-     - ``backpressure``: one-cycle ready pulses, long holds and random ready.
+     - ``back_pressure``: one-cycle ready pulses, long holds and random ready.
    * - DR-12
      - A core reset just after the core raises the register acknowledge
        clears the read data while the acknowledge crosses, so a read returns
@@ -115,7 +117,7 @@ named by their ``+test`` argument.
      - serious
      - The core side of the handshake is cleared only once the synchronized
        request is low.
-     - ``reg_reset_phases``: a core reset in each phase of the handshake, for
+     - ``handshake_reset``: a core reset in each phase of the handshake, for
        a read and a write.
    * - DR-13
      - A second weight set starts before the first frame. Its first beat
@@ -125,7 +127,7 @@ named by their ``+test`` argument.
      - Completeness is kept for each bank. After the swap decision a frame
        starts only if the active bank holds a complete set, and otherwise
        waits until a set has been swapped in.
-     - ``weights``: a second set started before the first frame.
+     - ``weight_rules``: a second set started before the first frame.
    * - DR-14
      - The reset synchronizer's asynchronous assertion gates the handshake
        outputs at any time, so ``wgt_tready`` or ``reg_ack`` can change
@@ -134,7 +136,7 @@ named by their ``+test`` argument.
      - serious
      - Two plain flops follow each reset synchronizer. Ports and logic enter
        reset together on a clock edge of their own domain.
-     - ``core_reset`` and ``cfg_reset``. Constraints time the handshake
+     - ``core_reset`` and ``config_reset``. Constraints time the handshake
        outputs as ordinary registered outputs.
    * - DR-15
      - The black level is subtracted after interpolation. Taps that do not sum
@@ -144,7 +146,7 @@ named by their ``+test`` argument.
      - The black level is subtracted once, as a quad enters, clamped at zero.
        The merge no longer subtracts it.
      - Model tests with black areas and taps that do not sum to 1.0.
-       ``edges`` and ``frames`` with a black level above some pixels.
+       ``edges`` and ``levels`` with a black level above some pixels.
    * - DR-16
      - Padding of layer 2 was open. Features outside the stripe cannot be
        computed at the side edges, and at the bottom a recomputed row differs
@@ -168,5 +170,5 @@ named by their ``+test`` argument.
      - The boundary is the start of each frame, the first after reset
        included. Pending weights and committed registers apply when the
        ``raw_tuser`` quad is waiting, before it is taken.
-     - ``registers`` and ``frames``: updates written while idle apply to the
-       next frame.
+     - ``registers`` and ``back_to_back``: updates written while idle apply
+       to the next frame.
