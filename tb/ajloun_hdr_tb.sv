@@ -213,12 +213,15 @@ module ajloun_hdr_tb;
   int     core_low_edges;
   int     core_high_edges;
   bit     core_closed;
+  int     core_close_edge;
+  bit     core_weight_open;
   int     config_low_edges;
   int     config_high_edges;
   bit     config_closed;
 
   // Output handshake history
   bit          hdr_held;
+  bit          hdr_unexpected;
   logic [79:0] hdr_held_data;
   logic        hdr_held_last;
   logic        hdr_held_user;
@@ -547,20 +550,39 @@ module ajloun_hdr_tb;
   // Count clk edges since rst_n last changed
   function automatic void track_core_reset();
     if (!rst_n) begin
-      if (core_high_edges != 0) core_low_edges = 0;
+      if (core_high_edges != 0) begin
+        core_low_edges = 0;
+        core_close_edge = 0;
+      end
       core_high_edges = 0;
       core_low_edges++;
     end else if (core_high_edges < 1000000) begin
       core_high_edges++;
     end
-    core_closed = rst_n ? (core_low_edges >= 4 && core_high_edges <= 4) : (core_low_edges >= 4);
+
+    // Take the edge on which the weight port closes as the one on which the domain entered reset
+    if (!rst_n && core_low_edges == 1) core_weight_open = wgt_tready;
+    if (!rst_n && core_low_edges >= 2 && core_low_edges <= 4 && core_weight_open && !wgt_tready && core_close_edge == 0)
+      core_close_edge = core_low_edges;
+
+    core_closed = rst_n ? (core_low_edges >= 4 && core_high_edges <= 4)
+                        : (core_low_edges >= 4 || (core_close_edge != 0 && core_low_edges >= core_close_edge));
   endfunction
 
   // Check every output beat against the expected queue
   function automatic void check_output();
     expected_beat_t expected;
 
-    if (checks_on && core_closed && hdr_tvalid) fail($sformatf("hdr_tvalid is 1 while the core is in reset (%s)", reset_edge_text()));
+    if (checks_on && core_closed && (hdr_tvalid || raw_tready || wgt_tready))
+      fail($sformatf("stream ports not closed in the core reset: hdr_tvalid %0d raw_tready %0d wgt_tready %0d (%s)",
+                     hdr_tvalid, raw_tready, wgt_tready, reset_edge_text()));
+
+    // A beat may only be offered as part of an expected frame
+    if (checks_on && hdr_tvalid && !core_closed && expected_queue.size() == 0 && !hdr_unexpected) begin
+      fail($sformatf("hdr_tvalid is 1 with no output expected (data %h)", hdr_tdata));
+      hdr_unexpected = 1'b1;
+    end
+    if (!hdr_tvalid) hdr_unexpected = 1'b0;
 
     // The weight port opens in the first cycle after reset and stays open
     if (checks_on && rst_n && core_low_edges >= 4 && core_high_edges == 6 && !wgt_tready)
@@ -1141,7 +1163,7 @@ module ajloun_hdr_tb;
       pulse_core_reset(14);
       begin
         wait (!rst_n);
-        ready_mode = READY_ALWAYS;
+        if (!hdr_tvalid) fail("bench: no output beat held when rst_n fell");
         wait (core_closed);
         weight_queue.delete();
         push_weight_set(0);
@@ -1149,6 +1171,10 @@ module ajloun_hdr_tb;
         if (value != 256) fail($sformatf("read issued in the core reset returned %0d, expected the reset value 256", value));
       end
     join
+
+    // Keep the output blocked a while after reset, so that a stale beat would show
+    wait_cycles(12);
+    ready_mode = READY_ALWAYS;
 
     // The rest of the old frame has no frame start and is discarded
     wait_raw_drained(2000, "old frame after reset");
@@ -1174,8 +1200,8 @@ module ajloun_hdr_tb;
     pulse_core_reset(10);
     check_held(300, "frame start after reset with no weights");
     push_weight_set(0);
-    program_frame(0);
     push_expected_frame(0);
+    program_frame(0);
     wait_output_done(frame_cycles(0) + 2000, "frame held through reset");
     check_register(ADDR_FRAME_COUNT, 1);
   endtask
@@ -1715,10 +1741,13 @@ module ajloun_hdr_tb;
     core_low_edges = 0;
     core_high_edges = 1000000;
     core_closed = 1'b0;
+    core_close_edge = 0;
+    core_weight_open = 1'b0;
     config_low_edges = 0;
     config_high_edges = 1000000;
     config_closed = 1'b0;
     hdr_held = 1'b0;
+    hdr_unexpected = 1'b0;
     reg_req_seen = 1'b0;
     reg_ack_seen = 1'b0;
     raw_queue.delete();
