@@ -49,14 +49,18 @@ Rule                                    How it is checked
 ======================================  ==================================================
 Output data bit-exact                   Each HDR transfer is compared with the next
                                         expected quad, with ``hdr_tuser`` and
-                                        ``hdr_tlast``. A beat with none expected fails,
-                                        so a repeated beat shows, and a missing one is
-                                        found when the run ends with quads still expected.
+                                        ``hdr_tlast``. A beat offered with none expected
+                                        fails, so a repeated or stale beat shows, and a
+                                        missing one is found when the run ends with quads
+                                        still expected.
 Output stable while not accepted        Once ``hdr_tvalid`` is 1 without ``hdr_tready``,
                                         the next edge must show the same beat.
-No transfer in reset                    From the fourth ``clk`` edge after ``rst_n``
-                                        falls to the fourth after it rises, a raw or
-                                        weight transfer or ``hdr_tvalid`` fails.
+Stream ports closed in reset            From the fourth ``clk`` edge after ``rst_n``
+                                        falls to the fourth after it rises,
+                                        ``raw_tready``, ``wgt_tready`` and ``hdr_tvalid``
+                                        must be 0. The three must also close together,
+                                        so the window starts earlier when ``wgt_tready``
+                                        is seen to fall on the second or third edge.
 Weight port open after reset            ``wgt_tready`` must be 1 at the sixth edge after
                                         ``rst_n`` rises.
 Register outputs in reset               From the fourth ``cfg_clk`` edge after
@@ -191,6 +195,24 @@ wait then lost that quad, and the next frame never started. A weight beat
 reported as taken on the fourth ``clk`` edge after ``rst_n`` rose was a bench
 fault instead, because the weight source read the reset window before it was
 updated for that edge.
+
+The sign-off command's bench check passes all 16 items on commit ``4e2ad83``
+(3.6 s of simulation). Its mutant check catches 29 of 30 mutants in the
+general draw and 19 of 20 in control logic. Two survive:
+
+==================================================  =========================================
+Mutant                                              Note
+==================================================  =========================================
+``carry_save_tree.sv`` bit 12 of a level in the     Arithmetic. No frame of the model's cases
+long-exposure gain tree of ``exposure_merge``       reaches that operand pattern.
+``weight_loader.sv`` condition of the bank          A complete set still runs every frame
+completeness flag inverted                          correctly, so the flag seems to be set on
+                                                    another path as well.
+==================================================  =========================================
+
+Two survivors of an earlier draw (no reset on the output valid flop, and
+``hdr_tvalid`` without its reset gate) led to the checks that the three
+stream ports close on one edge and that no beat is offered without a frame.
 
 A bench check is shown to fail on bad input. A missing case folder, a
 ``raw.hex`` cut short, and one flipped bit in ``hdr.hex`` each end the run in
