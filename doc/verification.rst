@@ -196,8 +196,8 @@ reported as taken on the fourth ``clk`` edge after ``rst_n`` rose was a bench
 fault instead, because the weight source read the reset window before it was
 updated for that edge.
 
-The sign-off command's bench check passes all 16 items on commit ``4e2ad83``
-(3.6 s of simulation). Its mutant check catches 29 of 30 mutants in the
+The sign-off command's bench check passes all 16 items on commit ``e91fabb``
+(4.2 s of simulation). Its mutant check, run on ``4e2ad83``, catches 29 of 30 mutants in the
 general draw and 19 of 20 in control logic. Two survive:
 
 ==================================================  =========================================
