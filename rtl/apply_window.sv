@@ -4,7 +4,7 @@ module apply_window (
   input  logic         clk,
   input  logic         scan_en,
 
-  // rows r-4, r-2 and r of the column read in this slot
+  // new column (rows r-4, r-2, r) and slot position
   input  logic         shift,
   input  logic [143:0] column,
   input  logic         left,
