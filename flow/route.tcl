@@ -1,0 +1,42 @@
+# Global route
+
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $thread_count
+read_db $build_dir/4_cts.odb
+set block [ord::get_db_block]
+source $flow_dir/corners.tcl
+read_constraints route 1
+
+# Layers
+# Signals stay on M2 to M7 and the tree on M4 to M7. M8 and M9 carry only the grid.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+
+# Route globally
+# M2 and M3 lose a quarter of their tracks to pin access and the rails, as in the platform's own setting.
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set reports $build_dir/reports
+file mkdir $reports
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_timing route_global
+
+# Repair at routed parasitics
+# Scan flops keep their width, because the slice registers are fixed in rows that leave them no room to grow.
+set_dont_use [concat $dont_use SDFHx2_* SDFHx3_* SDFHx4_*]
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_corner_timing route_global_repaired
+report_design_area
+write_db $build_dir/5_1_grt.odb
+puts "route: done"
+
