@@ -67,15 +67,16 @@ A quad that arrives after the last quad of a frame is held until the frame
 has drained and ``FRAME_ACTIVE`` is 0. While no frame is active, a quad
 without ``raw_tuser`` is accepted and discarded, and sets ``RAW_DISCARD``. This holds before any weights are loaded,
 and lets the stream realign after a core reset in the middle of a frame. A
-quad with ``raw_tuser`` is held (``raw_tready`` low) until a frame can start.
+quad with ``raw_tuser`` is left at the port (``raw_tready`` low) and taken
+only when its frame starts, so a core reset while it waits loses nothing.
 
 Frame start
 ~~~~~~~~~~~
 
 The frame boundary is the start of each frame, the first after reset
 included. When the previous frame has drained, ``CONTROL.ENABLE`` is 1 and a
-quad with ``raw_tuser`` is waiting at the input register, the block does, in
-this order and before it accepts that quad:
+quad with ``raw_tuser`` is offered at the raw port, the block does, in this
+order and before it takes that quad:
 
 1. If a weight set is pending, it swaps the banks and clears the pending flag.
 2. If ``CONTROL.COMMIT`` is set, it copies the pending frame registers and

@@ -323,6 +323,14 @@ Sizes and margins
 * Throughput: one quad every 16 cycles at 941 ps is 66.4 Mquad/s, or
   265.7 Mpixel/s. A 4K30 frame of 3840 x 2160 pixels in stripes of 512 pixels
   with four-pixel overlap needs about 255 Mpixel/s.
+* Output buffer: a quad leaves the merge 21 cycles after kernel apply starts,
+  and the row sequencer decides on the next slot in cycle 11, five cycles
+  before it starts. The HDR output therefore has two places, a spare register
+  and the output register, reserved when a slot is decided and freed when the
+  beat is sent. Two keep the slots back to back with the output never
+  blocked, and with ``hdr_tready`` low the slots stop once both are taken.
+* Input buffer: the pin register and a two-entry queue, so ``raw_tready``
+  comes from registers alone.
 * Frame gap: two flush rows, two virtual columns and the drain, about
   ``(2W + 12)`` slots between the last input quad of a frame and the first of
   the next.
