@@ -116,8 +116,9 @@ Run                 What it does                                         Review 
                     zigzag phase with pixels below the black level.
 ``levels``          Black level above many pixels, all-zero and          DR-15            Arithmetic limits
                     all-4095 frames, saturated long and medium
-                    exposures, and random data that reaches both
-                    limits of every layer and of kernel apply.
+                    exposures, random data that reaches both
+                    limits of every layer and of kernel apply, and
+                    gains up to 4095 on bright and random pixels.
 ``core_reset``      ``rst_n`` alone in mid-frame with a beat held at     DR-7, DR-14,     Core reset at the ports,
                     the output and every port offered a transfer at      DR-17            discard after reset, access
                     every edge. A register read issued in the reset                       during reset

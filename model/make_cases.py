@@ -414,7 +414,27 @@ def noise():
     return case
 
 
-CASES = (workload, back_to_back, three_frames, narrow, two_rows, edge_colors, phases, small, levels, noise)
+def gains():
+    case = Case("gains", 111)
+    rng = case.rng
+    first = trained_set(case)
+
+    # Bright scene with large long and short gains
+    bright = (rng.randint(2048, 4095), rng.randint(0, 4095), rng.randint(2048, 4095))
+    case.add_frame(scene_frame(case, 8, 4, 0, 0, peak=30000), settings(8, 4, 0, 0, bright), first)
+
+    # Random pixels with gains over the whole range, the top bit set in some
+    for frame_gains in ((rng.randint(2048, 4095), rng.randint(2048, 4095), rng.randint(2048, 4095)),
+                        tuple(rng.randint(0, 4095) for _ in range(3)),
+                        (4095, 4095, 4095)):
+        frame = [[tuple(rng.randint(0, model.PIXEL_MAX) for _ in range(4)) for _ in range(8)] for _ in range(4)]
+        tables = [rng.randint(0, 160) for _ in range(64)], [rng.randint(0, 160) for _ in range(64)]
+        case.add_frame(frame, settings(8, 4, 0, rng.randint(0, 2), frame_gains, tables), first)
+    return case
+
+
+CASES = (workload, back_to_back, three_frames, narrow, two_rows, edge_colors, phases, small, levels, noise,
+         gains)
 
 
 def main(arguments):

@@ -1128,10 +1128,11 @@ module ajloun_hdr_tb;
     run_case("phases");
   endtask
 
-  // Black level, saturation and random data at the limits of every layer
+  // Black level, saturation, random data at the limits of every layer and gains over their range
   task automatic test_levels();
     run_case("levels");
     run_case("noise");
+    run_case("gains");
   endtask
 
   // Core reset alone in mid-frame, with every port offered a transfer throughout
