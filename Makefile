@@ -26,3 +26,4 @@ bench:
 
 -include flow/flow.mk
 -include scripts/checks.mk
+-include flow/route.mk

@@ -55,7 +55,7 @@ puts "clock: [llength $sram_pins] SRAM clock pins set aside"
 # Build both trees
 set buffer BUFx12_ASAP7_75t_$primary_suffix
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Drive the core tree from a buffer at the pin
 # Without it the port's own driver (BUFx2 in the SDC) drives the wire to the tree's root, 60 ps with a

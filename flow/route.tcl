@@ -19,6 +19,14 @@ set reports $build_dir/reports
 file mkdir $reports
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# Picture of the congestion map
+gui::set_heatmap Routing rebuild
+set hidden {}
+foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground} {
+  lappend hidden -display_option [list $control false]
+}
+save_image -resolution 0.25 -display_option {{Heat Maps/Routing Congestion} true} {*}$hidden $reports/5_1_congestion.png
 estimate_parasitics -global_routing
 report_corner_timing route_global
 

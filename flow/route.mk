@@ -1,0 +1,103 @@
+# Clock tree, routing and hand-off
+
+ROUTE_RUN := timeout 7200 openroad -exit -no_init -threads 4
+ROUTE_TCL := flow/setup.tcl flow/corners.tcl
+CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+SIGNOFF_OUT := build/signoff/full
+
+# Pictures are drawn without a display
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: clock route detail-route eco final gds views signoff picture
+
+clock: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_1_grt.odb
+detail-route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_2_eco.odb
+final gds: $(FLOW_BUILD)/6_final.gds
+views: $(FLOW_BUILD)/views/ajloun_hdr_FF.lib
+
+# Run one stage and show its summary lines
+# $(1) script, $(2) log name, $(3) summary prefix
+define route_stage
+	@echo "flow: $(2)"
+	@$(ROUTE_RUN) $(1) > $(FLOW_BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/logs/$(2).log; exit 1; }
+	@grep -h '^$(3):' $(FLOW_BUILD)/logs/$(2).log
+endef
+
+# Clock tree
+$(FLOW_BUILD)/clock.stamp: $(FLOW_BUILD)/3_place.odb FORCE
+	$(call input_stamp,,$< $(CONSTRAINTS) $(ROUTE_TCL) flow/clock.tcl)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/clock.stamp
+	$(call route_stage,flow/clock.tcl,4_cts,clock)
+
+# Global route
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call input_stamp,,$< $(CONSTRAINTS) $(ROUTE_TCL) flow/route.tcl)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/route.stamp
+	$(call route_stage,flow/route.tcl,5_1_grt,route)
+
+# Detailed route, on 8 threads
+$(FLOW_BUILD)/detail_route.stamp: $(FLOW_BUILD)/5_1_grt.odb FORCE
+	$(call input_stamp,,$< $(CONSTRAINTS) $(ROUTE_TCL) flow/detail_route.tcl)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detail_route.stamp
+	$(call route_stage,flow/detail_route.tcl,5_2_route,detail_route)
+
+# Timing ECO
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call input_stamp,,$< $(CONSTRAINTS) $(ROUTE_TCL) flow/eco.tcl)
+
+$(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/eco.stamp
+	$(call route_stage,flow/eco.tcl,5_3_eco,eco)
+
+# Fill, final database and GDS
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_2_eco.odb FORCE
+	$(call input_stamp,,$< flow/setup.tcl flow/final.tcl flow/stream.py)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.stamp
+	$(call route_stage,flow/final.tcl,6_final,\(final\|stream\))
+
+# Hand-off views, one session for each corner and mode
+$(FLOW_BUILD)/views.stamp: $(FLOW_BUILD)/6_final.gds FORCE
+	$(call input_stamp,,$< $(FLOW_BUILD)/6_final.odb $(CONSTRAINTS) flow/setup.tcl flow/views.tcl)
+
+$(FLOW_BUILD)/views/ajloun_hdr_FF.lib: $(FLOW_BUILD)/views.stamp
+	@echo "flow: views"
+	@for view in func: shift: func:SS func:FF; do \
+	  mode=$${view%%:*}; corner=$${view#*:}; \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(ROUTE_RUN) flow/views.tcl > $(FLOW_BUILD)/logs/7_views_$$mode$$corner.log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/logs/7_views_$$mode$$corner.log; exit 1; }; \
+	  grep -h '^views:' $(FLOW_BUILD)/logs/7_views_$$mode$$corner.log; \
+	done
+
+# Full build, sign-off and the project's own checks
+# Sign-off runs in the background while the checks run, and the target fails if either fails.
+signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/ajloun_hdr_FF.lib
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "flow: signoff run in the background, log in build/signoff/full.log"
+	@signoff run $(CONFIG) --out $(SIGNOFF_OUT) > build/signoff/full.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory checks; checks_status=$$?; \
+	wait $$signoff_pid; signoff_status=$$?; \
+	tail -1 build/signoff/full.log; \
+	test $$signoff_status -eq 0 -a $$checks_status -eq 0
+
+# Layout pictures for the documents
+# Cells are drawn only at 0.2 um a pixel or finer, so the picture is drawn there and then scaled down.
+define draw_picture
+	@PICTURE_DB=$(abspath $(1)) PICTURE_PNG=$(abspath $(FLOW_BUILD))/picture.png $(ROUTE_RUN) flow/picture.tcl \
+	  > $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
+	@convert $(FLOW_BUILD)/picture.png -resize 720x -colors 64 $(2)
+	@echo "picture: $(2)"
+endef
+
+picture: runs/layout_place.png runs/layout_final.png
+
+runs/layout_place.png: $(FLOW_BUILD)/3_place.odb flow/picture.tcl
+	$(call draw_picture,$<,$@)
+
+runs/layout_final.png: $(FLOW_BUILD)/6_final.odb flow/picture.tcl
+	$(call draw_picture,$<,$@)

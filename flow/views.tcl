@@ -1,0 +1,68 @@
+# Hand-off views
+
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $thread_count
+set mode $::env(VIEW_MODE)
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+set views_dir $build_dir/views
+file mkdir $views_dir/sdc
+read_db $build_dir/6_final.odb
+
+# Read one corner
+# A timing view is written in a session of its own corner, because with both loaded the fast view takes the
+# slow clock-to-output. The SDC views are written at SS.
+set view_corner [expr {$corner eq "" ? "SS" : $corner}]
+source $platform_dir/liberty_suppressions.tcl
+foreach path [concat $liberty($view_corner) $macro_liberty] {
+  read_liberty $path
+}
+
+# Extract the routed parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Read the constraints
+# For a timing view, the copies leave out set_driving_cell, which would otherwise add the clock port's driver
+# to every arc of the view.
+foreach name {common.sdc func.sdc shift.sdc} {
+  set source [open $root_dir/constraints/$name]
+  set copy [open $views_dir/sdc/$name w]
+  foreach line [split [read $source] \n] {
+    if {$corner eq "" || ![string match set_driving_cell* $line]} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+}
+set ::clock_tree_built 1
+tee -variable sdc_log -quiet "source $views_dir/sdc/$mode.sdc"
+if {[regexp -line {^\[WARNING STA-\d+\].*$} $sdc_log warning]} {
+  error "views: $warning"
+}
+set_propagated_clock [all_clocks]
+
+if {$corner ne ""} {
+
+  # Timing view
+  write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+  puts "views: ${design}_$corner.lib"
+
+} else {
+
+  # Constraints as read
+  write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
+  puts "views: ${design}_$mode.sdc"
+
+  # Parasitics, abstract and netlist, once
+  if {$mode eq "func"} {
+    file delete $views_dir/$design.spef
+    write_spef $views_dir/$design.spef
+    if {![file exists $views_dir/$design.spef]} {
+      error "views: no parasitics were extracted"
+    }
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    write_verilog $views_dir/$design.v
+    file copy -force $build_dir/6_final.gds $views_dir/$design.gds
+    puts "views: $design.spef, $design.lef, $design.v, $design.gds"
+  }
+}
