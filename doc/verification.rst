@@ -15,10 +15,11 @@ Running the bench
 
 ``make bench`` builds the bench with Verilator and runs all twelve runs
 through the sign-off command. To run one of them by hand while you debug, you
-can build it yourself. Add the ASAP7 sequential cell model for the clock
-gates, and a copy of the platform's ``fakeram_256x64.v`` in which a write
-replaces the word, because the kit model ORs it into the old one and the row
-memories are rewritten every slot:
+can build it yourself. Add a model of the ASAP7 clock gate cell
+(``ICGx1_ASAP7_75t_R``) and the two SRAM models in ``rtl/models/``, which the
+sign-off command uses as well. The kit's ``fakeram_256x64.v`` cannot stand
+in, because it ORs a write into the old word and the row memories are
+rewritten every slot:
 
 .. code-block:: text
 
@@ -166,10 +167,10 @@ runs, not by the testbench.
 Results
 -------
 
-The bench was built with Verilator 5.046 from a clean export of commit
-``93efb58`` (RTL as of ``569d482``), with the ASAP7 sequential cell model and
-a copy of ``fakeram_256x64.v`` whose write replaces the word instead of ORing
-into it. All twelve runs pass and take about 6 s together.
+The bench was run through the sign-off command on commit ``3f46ed2``, with
+``--only lock,design,bench,coverage,mutants``. All five checks pass. The
+bench check passes 16 of 16 items, and the twelve runs take 3.9 s of
+simulation together.
 
 ==================  ======  =========================================================
 Run                 Result  Figures and notes
@@ -180,7 +181,7 @@ Run                 Result  Figures and notes
 ``back_to_back``    pass
 ``weight_swap``     pass
 ``edges``           pass
-``levels``          pass
+``levels``          pass    ``levels``, ``noise`` and ``gains`` cases
 ``core_reset``      pass
 ``config_reset``    pass
 ``handshake_reset`` pass    both outcomes (served before and after the reset) reached
@@ -197,27 +198,70 @@ reported as taken on the fourth ``clk`` edge after ``rst_n`` rose was a bench
 fault instead, because the weight source read the reset window before it was
 updated for that edge.
 
-The sign-off command's bench check passes all 16 items on commit ``e91fabb``
-(4.2 s of simulation). Its mutant check, run on ``4e2ad83``, catches 29 of 30 mutants in the
-general draw and 19 of 20 in control logic. Two survive:
-
-==================================================  =========================================
-Mutant                                              Note
-==================================================  =========================================
-``carry_save_tree.sv`` bit 12 of a level in the     Arithmetic. No frame of the model's cases
-long-exposure gain tree of ``exposure_merge``       reaches that operand pattern.
-``weight_loader.sv`` condition of the bank          A complete set still runs every frame
-completeness flag inverted                          correctly, so the flag seems to be set on
-                                                    another path as well.
-==================================================  =========================================
-
-Two survivors of an earlier draw (no reset on the output valid flop, and
-``hdr_tvalid`` without its reset gate) led to the checks that the three
-stream ports close on one edge and that no beat is offered without a frame.
-
 A bench check is shown to fail on bad input. A missing case folder, a
 ``raw.hex`` cut short, and one flipped bit in ``hdr.hex`` each end the run in
 ``BENCH FAIL`` with a line that names the file or the quad.
+
+Mutants
+~~~~~~~
+
+The mutant check was run with the sign-off command's default draw (no
+``--seed``), together with the bench and coverage, before and after the
+``gains`` case was added. Mutant numbers are those of the default draw.
+
+==========  ============  ============  ==========  ====================
+Commit      General draw  Control draw  Survivors   Coverage
+==========  ============  ============  ==========  ====================
+``6cd6d81`` 29 of 30      19 of 20      2, 102      99.8% lines,
+                                                    99.7% branches
+``3f46ed2`` 30 of 30      19 of 20      102         99.8% lines,
+                                                    99.7% branches
+==========  ============  ============  ==========  ====================
+
+Mutants 17 (``hdr_tvalid`` without its reset gate) and 90 (no reset on the
+front end's output valid flop) survived an earlier draw. Both are caught by
+``core_reset`` in both runs, since that run requires the three stream ports
+to close on one edge and flags a beat offered with no frame expected.
+
+Mutant 2 inverts one operand bit in a carry term of the long and short gain
+multiplier in ``exposure_merge``. It changes the result only when the gain is
+2048 or more, and no earlier case had a long or short gain that large. The
+``gains`` case (a bright scene with long and short gains of 2048 or more,
+then random pixels with large, random and all-ones gains) changes 247 of its
+512 merged pixels under this mutant, and ``levels`` now catches it.
+
+Mutant 102 stays as an open item, because no sequence at the ports can show
+it. It inverts the condition under which the weight loader marks the
+inactive bank as holding a complete set, so that the mark is set in every
+cycle that carries neither the first beat nor the completion of a set. The
+mark of the inactive bank reaches the ports only after a swap has made that
+bank active (``STATUS.ACTIVE_VALID``, and step 3 of the frame start). A swap
+needs the pending flag, which only a completed set sets, and which the first
+beat of a set, a swap and a core reset clear. Whenever a swap can take place,
+the last event on the inactive bank was therefore a completion, and the mark
+is 1 with or without the mutant. The two designs differ only while no set is
+pending (after a reset, while a set loads, and after a cut or long set), and
+from those states no swap can happen until a completed set has set the mark
+again. The bench passes through each of these states in ``weight_rules`` and
+``core_reset``, and the mutant changes none of their outputs. Note that the
+same reasoning makes the inactive bank's mark redundant with the pending
+flag wherever it is read, so the survivor marks redundant logic rather than
+a missing test.
+
+Gate-level simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The gate-level check (``--only gatesim``) was run with the bench of
+``3f46ed2`` on the netlist that ``make synth`` writes for ``6cd6d81`` (64,230
+cells, 12,612 flops). The RTL of the two commits differs in one comment.
+Every one of the twelve runs passes on that netlist from three random starts
+and from all ones, 48 simulations in 124 s. Neither a bench check that
+judges an output before reset has acted nor a design that depends on
+uninitialized state showed in these runs.
+
+The second half of the check, the same runs on the routed netlist, fails
+because no routed database (``6_final.odb``) exists yet. Gate-level
+simulation of the routed netlist has therefore not been run.
 
 What is not covered
 -------------------
