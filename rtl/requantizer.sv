@@ -44,14 +44,20 @@ module requantizer (
   logic       second_q;
   logic       second_layer2_q;
   logic [3:0] tree_step_q;
+  logic       merge_second_q;
+  logic       merge_first_layer2_q;
+  logic       merge_second_layer2_q;
+  logic [3:0] merge_step_q;
 
   logic [GROUPS-1:0] tap_reduce;
   logic [GROUPS-1:0] pipe_load;
+  logic [GROUPS-1:0] merge_valid_q;
   logic [GROUPS-1:0] pipe_valid_q;
   logic [GROUPS-1:0] product_valid_q;
   logic [GROUPS-1:0] magnitude_valid_q;
-  logic [1:0]        magnitude_layer [GROUPS];
-  logic [4:0]        magnitude_index [GROUPS];
+  logic [GROUPS-1:0] result_valid_q;
+  logic [1:0]        result_layer [GROUPS];
+  logic [4:0]        result_index [GROUPS];
   logic [GROUPS-1:0][7:0] result;
 
   logic [4:0]           collect_write;
@@ -118,6 +124,9 @@ module requantizer (
       first_layer2_q <= 1'b0;
       second_q <= 1'b0;
       second_layer2_q <= 1'b0;
+      merge_second_q <= 1'b0;
+      merge_first_layer2_q <= 1'b0;
+      merge_second_layer2_q <= 1'b0;
     end else begin
       layer1_dump_q <= layer1_mark;
       layer2_delay_q <= {layer2_delay_q[3:0], layer2_mark};
@@ -125,11 +134,15 @@ module requantizer (
       first_layer2_q <= layer2_dump;
       second_q <= first_q;
       second_layer2_q <= first_layer2_q;
+      merge_second_q <= second_q;
+      merge_first_layer2_q <= first_layer2_q;
+      merge_second_layer2_q <= second_layer2_q;
     end
   end
 
   always_ff @(posedge clk) begin
     tree_step_q <= reduce_step;
+    merge_step_q <= tree_step_q;
   end
 
   assign layer2_dump = layer2_delay_q[4];
@@ -157,9 +170,15 @@ module requantizer (
     logic [21:0]      low_carry_q;
     logic [21:0]      high_sum_q;
     logic [21:0]      high_carry_q;
+    logic [21:0]      upper_sum_q;
+    logic [21:0]      upper_carry_q;
     logic [3:0][21:0] merge_rows;
     logic [21:0]      merge_sum;
     logic [21:0]      merge_carry;
+    logic             merge_clk;
+    logic             merge_tap_q;
+    logic [21:0]      merge_sum_q;
+    logic [21:0]      merge_carry_q;
     logic [21:0]      total;
 
     logic [7:0]       entry_multiplier;
@@ -197,12 +216,18 @@ module requantizer (
     logic [1:0]       magnitude_layer_q;
     logic [4:0]       magnitude_index_q;
     logic [7:0]       pipe_result;
+    logic             result_clk;
+    logic [7:0]       result_q;
+    logic             result_high_q;
+    logic             result_sign_q;
+    logic [1:0]       result_layer_q;
+    logic [4:0]       result_index_q;
 
     logic [31:0]      shifted;
 
     // Pick the tap of this group
     always_comb begin
-      case (tree_step_q)
+      case (merge_step_q)
         4'd11:   tap_index = 5'(TAP_STEP11);
         4'd12:   tap_index = 5'(TAP_STEP12);
         4'd13:   tap_index = 5'(TAP_STEP13);
@@ -277,13 +302,17 @@ module requantizer (
       .gated_clk   (tree_clk)
     );
 
-    // Move channel p + 4 into the low half for its own cycle, so the merge
-    // below always reads the low half and needs no select
+    // Keep the high half only for a tap and park channel p + 4 in the upper
+    // pair, then move it into the low half for its own cycle. The high half
+    // is zero for a channel sum, so the merge needs no mask driven by the
+    // tap flag, whose buffer tree would sit in front of the adder.
     always_ff @(posedge tree_clk) begin
-      low_sum_q <= first_q ? high_sum_q : low_sum;
-      low_carry_q <= first_q ? high_carry_q : low_carry;
-      high_sum_q <= high_sum;
-      high_carry_q <= high_carry;
+      low_sum_q <= first_q ? upper_sum_q : low_sum;
+      low_carry_q <= first_q ? upper_carry_q : low_carry;
+      high_sum_q <= tap_reduce[pipe] ? high_sum : '0;
+      high_carry_q <= tap_reduce[pipe] ? high_carry : '0;
+      upper_sum_q <= high_sum;
+      upper_carry_q <= high_carry;
     end
 
     always_ff @(posedge clk) begin
@@ -294,12 +323,12 @@ module requantizer (
       end
     end
 
-    // Merge both halves for a tap. Channel p leaves in the first cycle
-    // after a channel sum and channel p + 4 in the second.
+    // Merge both halves. Channel p leaves in the first cycle after a channel
+    // sum and channel p + 4 in the second.
     assign merge_rows[0] = low_sum_q;
     assign merge_rows[1] = low_carry_q;
-    assign merge_rows[2] = high_sum_q & {22{tree_tap_q}};
-    assign merge_rows[3] = high_carry_q & {22{tree_tap_q}};
+    assign merge_rows[2] = high_sum_q;
+    assign merge_rows[3] = high_carry_q;
 
     carry_save_tree #(
       .ROWS  (4),
@@ -310,11 +339,35 @@ module requantizer (
       .carry (merge_carry)
     );
 
+    // Register the merged rows and resolve them in the next cycle, because
+    // the 4:2 and the 22-bit adder together run past the period.
+    assign pipe_load[pipe] = tree_tap_q | first_q | second_q;
+
+    clock_gate u_merge_gate (
+      .clk         (clk),
+      .enable      (pipe_load[pipe]),
+      .test_enable (scan_en),
+      .gated_clk   (merge_clk)
+    );
+
+    always_ff @(posedge merge_clk) begin
+      merge_sum_q <= merge_sum;
+      merge_carry_q <= merge_carry;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        merge_tap_q <= 1'b0;
+      end else begin
+        merge_tap_q <= tree_tap_q;
+      end
+    end
+
     carry_select_adder #(
       .WIDTH (22)
     ) u_adder (
-      .a   (merge_sum),
-      .b   (merge_carry),
+      .a   (merge_sum_q),
+      .b   (merge_carry_q),
       .sum (total)
     );
 
@@ -322,22 +375,22 @@ module requantizer (
     assign value = total;
 
     always_comb begin
-      if (tree_tap_q) begin
+      if (merge_tap_q) begin
         layer = LAYER3;
         index = tap_index;
-      end else if (second_q) begin
-        layer = second_layer2_q ? LAYER2 : LAYER1;
+      end else if (merge_second_q) begin
+        layer = merge_second_layer2_q ? LAYER2 : LAYER1;
         index = 5'(pipe + 4);
       end else begin
-        layer = first_layer2_q ? LAYER2 : LAYER1;
+        layer = merge_first_layer2_q ? LAYER2 : LAYER1;
         index = 5'(pipe);
       end
     end
 
     // Each pipe reads only its own nine parameter entries
     always_comb begin
-      if (tree_tap_q) begin
-        case (tree_step_q)
+      if (merge_tap_q) begin
+        case (merge_step_q)
           4'd11:   entry_multiplier = multiplier_q[16+TAP_STEP11];
           4'd12:   entry_multiplier = multiplier_q[16+TAP_STEP12];
           4'd13:   entry_multiplier = multiplier_q[16+TAP_STEP13];
@@ -345,7 +398,7 @@ module requantizer (
           default: entry_multiplier = multiplier_q[16+TAP_STEP15];
         endcase
       end else begin
-        case ({second_q ? second_layer2_q : first_layer2_q, second_q})
+        case ({merge_second_q ? merge_second_layer2_q : merge_first_layer2_q, merge_second_q})
           2'b00:   entry_multiplier = multiplier_q[pipe];
           2'b01:   entry_multiplier = multiplier_q[pipe+4];
           2'b10:   entry_multiplier = multiplier_q[pipe+8];
@@ -355,8 +408,8 @@ module requantizer (
     end
 
     always_comb begin
-      if (tree_tap_q) begin
-        case (tree_step_q)
+      if (merge_tap_q) begin
+        case (merge_step_q)
           4'd11:   entry_shift = shift_q[16+TAP_STEP11];
           4'd12:   entry_shift = shift_q[16+TAP_STEP12];
           4'd13:   entry_shift = shift_q[16+TAP_STEP13];
@@ -364,7 +417,7 @@ module requantizer (
           default: entry_shift = shift_q[16+TAP_STEP15];
         endcase
       end else begin
-        case ({second_q ? second_layer2_q : first_layer2_q, second_q})
+        case ({merge_second_q ? merge_second_layer2_q : merge_first_layer2_q, merge_second_q})
           2'b00:   entry_shift = shift_q[pipe];
           2'b01:   entry_shift = shift_q[pipe+4];
           2'b10:   entry_shift = shift_q[pipe+8];
@@ -373,11 +426,9 @@ module requantizer (
       end
     end
 
-    assign pipe_load[pipe] = tree_tap_q | first_q | second_q;
-
     clock_gate u_input_gate (
       .clk         (clk),
-      .enable      (pipe_load[pipe]),
+      .enable      (merge_valid_q[pipe]),
       .test_enable (scan_en),
       .gated_clk   (input_clk)
     );
@@ -451,47 +502,68 @@ module requantizer (
       magnitude_index_q <= product_index_q;
     end
 
-    assign magnitude_layer[pipe] = magnitude_layer_q;
-    assign magnitude_index[pipe] = magnitude_index_q;
-
-    // Shift, restore the sign and clamp to UINT8 or INT8
+    // Shift and register the low byte with the sign and an overflow flag
+    // The clamp and the negation follow the register, where the wires to the
+    // collect and feature registers leave most of the cycle unused.
     assign shifted = magnitude_q >> magnitude_shift_q;
 
+    clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (magnitude_valid_q[pipe]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      result_q <= shifted[7:0];
+      result_high_q <= |shifted[31:8];
+      result_sign_q <= magnitude_sign_q;
+      result_layer_q <= magnitude_layer_q;
+      result_index_q <= magnitude_index_q;
+    end
+
+    // Restore the sign and clamp to UINT8 or INT8
     always_comb begin
-      if (magnitude_layer_q != LAYER3) begin
-        if (magnitude_sign_q) begin
+      if (result_layer_q != LAYER3) begin
+        if (result_sign_q) begin
           pipe_result = 8'd0;
-        end else if (|shifted[31:8]) begin
+        end else if (result_high_q) begin
           pipe_result = 8'hFF;
         end else begin
-          pipe_result = shifted[7:0];
+          pipe_result = result_q;
         end
-      end else if (magnitude_sign_q) begin
-        if (|shifted[31:8] | (shifted[7] & |shifted[6:0])) begin
+      end else if (result_sign_q) begin
+        if (result_high_q | (result_q[7] & |result_q[6:0])) begin
           pipe_result = 8'h80;
         end else begin
-          pipe_result = ~shifted[7:0] + 8'd1;
+          pipe_result = ~result_q + 8'd1;
         end
-      end else if (|shifted[31:7]) begin
+      end else if (result_high_q | result_q[7]) begin
         pipe_result = 8'h7F;
       end else begin
-        pipe_result = shifted[7:0];
+        pipe_result = result_q;
       end
     end
 
     assign result[pipe] = pipe_result;
+    assign result_layer[pipe] = result_layer_q;
+    assign result_index[pipe] = result_index_q;
   end
 
   // Pipe valid bits
   always_ff @(posedge clk) begin
     if (reset) begin
+      merge_valid_q <= '0;
       pipe_valid_q <= '0;
       product_valid_q <= '0;
       magnitude_valid_q <= '0;
+      result_valid_q <= '0;
     end else begin
-      pipe_valid_q <= pipe_load;
+      merge_valid_q <= pipe_load;
+      pipe_valid_q <= merge_valid_q;
       product_valid_q <= pipe_valid_q;
       magnitude_valid_q <= product_valid_q;
+      result_valid_q <= magnitude_valid_q;
     end
   end
 
@@ -505,8 +577,8 @@ module requantizer (
     logic [31:0] layer1_q;
     logic [31:0] layer2_q;
 
-    assign layer1_write = magnitude_valid_q[0] & (magnitude_layer[0] == LAYER1) & (magnitude_index[0][2] == 1'(half));
-    assign layer2_write = magnitude_valid_q[0] & (magnitude_layer[0] == LAYER2) & (magnitude_index[0][2] == 1'(half));
+    assign layer1_write = result_valid_q[0] & (result_layer[0] == LAYER1) & (result_index[0][2] == 1'(half));
+    assign layer2_write = result_valid_q[0] & (result_layer[0] == LAYER2) & (result_index[0][2] == 1'(half));
 
     clock_gate u_layer1_gate (
       .clk         (clk),
@@ -546,7 +618,7 @@ module requantizer (
     for (genvar tap = FIRST; tap <= LAST; tap++) begin : g_hit
       localparam int PIPE = (tap + 1) % 4;
 
-      assign hits[tap-FIRST] = magnitude_valid_q[PIPE] & (magnitude_layer[PIPE] == LAYER3) & (magnitude_index[PIPE] == 5'(tap));
+      assign hits[tap-FIRST] = result_valid_q[PIPE] & (result_layer[PIPE] == LAYER3) & (result_index[PIPE] == 5'(tap));
     end
 
     assign collect_write[step] = |hits;
