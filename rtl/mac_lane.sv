@@ -25,6 +25,7 @@ module mac_lane (
   logic [15:0] product_q;
   logic        first_q;
   logic [23:0] addend;
+  logic [23:0] accumulator_sum;
   logic [23:0] accumulator_next;
   logic [23:0] accumulator_q;
 
@@ -92,15 +93,19 @@ module mac_lane (
   assign product = product_q;
 
   // Accumulate in one cycle
-  assign addend = first_q ? 24'd0 : accumulator_q;
+  // The first product of a sum is selected after the adder rather than
+  // clearing the addend, so the select leaves the carry chain.
+  assign addend = {{8{product_q[15]}}, product_q};
 
   carry_select_adder #(
     .WIDTH (24)
   ) u_accumulator_adder (
-    .a   (addend),
-    .b   ({{8{product_q[15]}}, product_q}),
-    .sum (accumulator_next)
+    .a   (accumulator_q),
+    .b   (addend),
+    .sum (accumulator_sum)
   );
+
+  assign accumulator_next = first_q ? addend : accumulator_sum;
 
   always_ff @(posedge accumulator_clk) begin
     accumulator_q <= accumulator_next;
