@@ -94,16 +94,33 @@ module kernel_apply (
   end
 
   // Select samples and taps
+  // The neighbours come late through the edge multiplexers of the apply
+  // window, so pixels 1 and 2 are registered on start and averaged from the
+  // next cycle on, when the select first reads them.
 
+  logic                        pair_clock;
   logic [NEIGHBOURS-1:0][11:0] sample;
   logic [NEIGHBOURS-1:0][7:0]  tap;
 
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
   for (genvar k = 0; k < NEIGHBOURS; k++) begin : g_select
     logic [47:0] quad;
+    logic [23:0] pair_q;
     logic [12:0] pair_sum;
 
     assign quad = neighbours[48*k +: 48];
-    assign pair_sum = {1'b0, quad[23:12]} + {1'b0, quad[35:24]} + 13'd1;
+
+    always_ff @(posedge pair_clock) begin
+      pair_q <= quad[35:12];
+    end
+
+    assign pair_sum = {1'b0, pair_q[11:0]} + {1'b0, pair_q[23:12]} + 13'd1;
 
     assign sample[k] = ({12{choice_q[k][0]}} & quad[11:0])
                      | ({12{choice_q[k][1]}} & pair_sum[12:1])
