@@ -88,11 +88,12 @@ module register_port (
   logic        capture;
   logic        access;
   logic        busy_q;
-  logic        settled_q;
+  logic [1:0]  settle_q;
   logic        ack_q;
   logic        write_q;
   logic [7:0]  address_q;
   logic [11:0] wdata_q;
+  logic [6:0]  table_address_q;
   logic [31:0] read_q;
   logic        error_q;
   logic        capture_clk;
@@ -223,7 +224,7 @@ module register_port (
   // and one that arrives during the reset waits for its end.
   assign handshake_clear = reset & ~request_sync;
   assign capture = request_sync & ~busy_q & ~ack_q;
-  assign access = ~reset & busy_q & settled_q;
+  assign access = ~reset & busy_q & settle_q[1];
 
   always_ff @(posedge clk) begin
     if (handshake_clear) begin
@@ -235,13 +236,15 @@ module register_port (
     end
   end
 
-  // Perform the access in the second cycle after the capture, because the merge returns table data from a register
-  // loaded from the captured index.
+  // Perform the access in the third cycle after the capture. The table index crosses the die to the merge in a
+  // register of its own, and the merge returns the entry from a register one cycle later.
   always_ff @(posedge clk) begin
     if (handshake_clear) begin
-      settled_q <= 1'b0;
+      settle_q <= '0;
+    end else if (busy_q & ~access) begin
+      settle_q <= {settle_q[0], 1'b1};
     end else begin
-      settled_q <= busy_q & ~access;
+      settle_q <= '0;
     end
   end
 
@@ -478,11 +481,16 @@ module register_port (
   assign gain_short = active_value[6];
 
   // Merge table ports
+  // The table address is copied every cycle with no other load, so the placer can put it half way to the tables.
+  always_ff @(posedge clk) begin
+    table_address_q <= {address_q[7], address_q[5:0]};
+  end
+
   assign table_write = write_access & table_hit;
-  assign table_select = address_q[7];
-  assign table_index = address_q[5:0];
+  assign table_select = table_address_q[6];
+  assign table_index = table_address_q[5:0];
   assign table_wdata = wdata_q[7:0];
-  assign table_read_select = address_q[7];
-  assign table_read_index = address_q[5:0];
+  assign table_read_select = table_address_q[6];
+  assign table_read_index = table_address_q[5:0];
 
 endmodule
