@@ -132,7 +132,7 @@ An access is a four-phase handshake. The master drives ``reg_write``,
 until ``reg_ack`` is 1. ``reg_rdata`` and ``reg_err`` are valid while
 ``reg_ack`` is 1. The master then lowers ``reg_req``, and the block lowers
 ``reg_ack``. The master must not raise ``reg_req`` again until ``reg_ack`` is
-low. An access takes about four cycles of ``cfg_clk`` and four of ``clk`` in
+low. An access takes about four cycles of ``cfg_clk`` and six of ``clk`` in
 each direction.
 
 An access to an address that is not listed, a write to a read-only register
