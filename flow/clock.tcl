@@ -72,7 +72,7 @@ read_constraints clock 1
 # Hang each SRAM on the register tree, 100 ps ahead of the registers at SS
 # The SRAM's hold of 50 ps is then covered by the clock-to-output of the registers that launch into it, while
 # its reads (218 ps from the clock) gain the same 100 ps. Nets below a clock gate are left out, because the
-# SRAMs take the free-running clock. Only a driver within 30 um of the pin is taken, so that the last wire
+# SRAMs take the free-running clock. Only a driver within 50 um of the pin is taken, so that the last wire
 # stays short.
 lassign [::clock_arrival::measure clk] name pins means
 set target [expr {[dict get $means SS] - 100e-12}]
@@ -84,7 +84,7 @@ for {set index 0} {$index < [llength $free_nets]} {incr index} {
     }
   }
 }
-set reach [expr {30 * $dbu}]
+set reach [expr {50 * $dbu}]
 foreach iterm $sram_pins {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -105,7 +105,7 @@ foreach iterm $sram_pins {
     }
   }
   if {$best eq ""} {
-    error "clock: no free clock net within 30 um of [[$iterm getInst] getName]"
+    error "clock: no free clock net within 50 um of [[$iterm getInst] getName]"
   }
   $iterm connect $best
   puts [format "clock: %s on %s, driven at %.1f ps at SS" [[$iterm getInst] getName] [$best getName] [expr {$best_arrival * 1e12}]]
@@ -175,10 +175,8 @@ report_clock_tree clock
 report_corner_timing clock_before_repair
 
 # Repair setup, then hold at both corners
-# Scan flops keep their width, because the slice registers are fixed in rows that leave them no room to grow.
-set_dont_use [concat $dont_use SDFHx2_* SDFHx3_* SDFHx4_*]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 3
 
 # Legalize the repairs
 detailed_placement

@@ -9,7 +9,10 @@ foreach corner $corners {
     read_liberty -corner $corner $path
   }
 }
-set_dont_use $dont_use
+
+# Scan flops keep their width after placement, because the slice registers are fixed in rows that leave them
+# no room to grow.
+set_dont_use [concat $dont_use SDFHx2_* SDFHx3_* SDFHx4_*]
 
 # Wire models
 # The platform models clock wires at 51 ohm/um, which is the resistance of thin wire. The tree is routed on
@@ -86,4 +89,14 @@ proc report_clock_tree {stage} {
   }
   report_clock_skew -setup -digits 1
   report_clock_skew -hold -digits 1
+}
+
+# Repair hold with the kit's delay cells
+# The platform bars every *xp* cell, the HB delay cells among them. Hold repair may use them, so that a miss
+# takes one delay cell rather than a string of buffers.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells */HB?xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
 }

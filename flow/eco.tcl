@@ -32,11 +32,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair the last paths
-# Scan flops keep their width, because the slice registers are fixed in rows that leave them no room to grow.
-set_dont_use [concat $dont_use SDFHx2_* SDFHx3_* SDFHx4_*]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 2
+repair_hold 2
 
 # Legalize only what the repair added or resized
 # Cells that kept their master and place are locked, so that their wires stay valid.

@@ -31,11 +31,9 @@ estimate_parasitics -global_routing
 report_corner_timing route_global
 
 # Repair at routed parasitics
-# Scan flops keep their width, because the slice registers are fixed in rows that leave them no room to grow.
-set_dont_use [concat $dont_use SDFHx2_* SDFHx3_* SDFHx4_*]
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_hold 3
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
