@@ -62,7 +62,10 @@ foreach path $liberty(SS) {
     lappend liberty_args -liberty $path
   }
 }
-abc -D $clock_period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+# Map for 650 ps, not the 941 ps period, because the wide adders gain about 100 ps of wire and
+# load at placement. This kept placed WNS at +40 ps instead of +5 ps for 0.35% more cell area.
+set mapping_target_ps 650
+abc -D $mapping_target_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 
 # Clean up and tie constants
 splitnets
