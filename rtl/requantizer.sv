@@ -196,21 +196,21 @@ module requantizer (
 
     logic             sign;
     logic [20:0]      ones;
-    logic [9:0][31:0] product_rows;
-    logic [31:0]      product_sum;
-    logic [31:0]      product_carry;
+    logic [9:0][30:0] product_rows;
+    logic [30:0]      product_sum;
+    logic [30:0]      product_carry;
 
     logic             product_clk;
-    logic [31:0]      product_sum_q;
-    logic [31:0]      product_carry_q;
+    logic [30:0]      product_sum_q;
+    logic [30:0]      product_carry_q;
     logic [4:0]       product_shift_q;
     logic             product_sign_q;
     logic [1:0]       product_layer_q;
     logic [4:0]       product_index_q;
 
-    logic [31:0]      magnitude;
+    logic [30:0]      magnitude;
     logic             magnitude_clk;
-    logic [31:0]      magnitude_q;
+    logic [30:0]      magnitude_q;
     logic [4:0]       magnitude_shift_q;
     logic             magnitude_sign_q;
     logic [1:0]       magnitude_layer_q;
@@ -223,7 +223,7 @@ module requantizer (
     logic [1:0]       result_layer_q;
     logic [4:0]       result_index_q;
 
-    logic [31:0]      shifted;
+    logic [30:0]      shifted;
 
     // Pick the tap of this group
     always_comb begin
@@ -442,20 +442,22 @@ module requantizer (
     end
 
     // Form |v| * M + 2^(S-1) in carry-save form. |v| is taken as the ones'
-    // complement plus one, and that one times M enters as its own row.
+    // complement plus one, and that one times M enters as its own row. With
+    // |v| at most 2^21 and S at most 31 the sum stays below 2^31, so the
+    // rows, the adder and the shift are 31 bits wide.
     assign sign = value_q[21];
     assign ones = value_q[20:0] ^ {21{sign}};
 
     for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_product_row
-      assign product_rows[bit_index] = 32'({11'd0, ones & {21{multiplier_in_q[bit_index]}}} << bit_index);
+      assign product_rows[bit_index] = 31'({10'd0, ones & {21{multiplier_in_q[bit_index]}}} << bit_index);
     end
 
-    assign product_rows[8] = sign ? {24'd0, multiplier_in_q} : 32'd0;
-    assign product_rows[9] = (shift_in_q == 5'd0) ? 32'd0 : 32'd1 << (shift_in_q - 5'd1);
+    assign product_rows[8] = sign ? {23'd0, multiplier_in_q} : 31'd0;
+    assign product_rows[9] = (shift_in_q == 5'd0) ? 31'd0 : 31'd1 << (shift_in_q - 5'd1);
 
     carry_save_tree #(
       .ROWS  (10),
-      .WIDTH (32)
+      .WIDTH (31)
     ) u_product_tree (
       .rows  (product_rows),
       .sum   (product_sum),
@@ -480,7 +482,7 @@ module requantizer (
 
     // Resolve the rounded magnitude
     carry_select_adder #(
-      .WIDTH (32)
+      .WIDTH (31)
     ) u_magnitude_adder (
       .a   (product_sum_q),
       .b   (product_carry_q),
@@ -516,7 +518,7 @@ module requantizer (
 
     always_ff @(posedge result_clk) begin
       result_q <= shifted[7:0];
-      result_high_q <= |shifted[31:8];
+      result_high_q <= |shifted[30:8];
       result_sign_q <= magnitude_sign_q;
       result_layer_q <= magnitude_layer_q;
       result_index_q <= magnitude_index_q;
