@@ -1,3 +1,9 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 synth_first,569d482,synth,,,,,,8988,64230,full RTL; planned size corrected to about 64000 (synth_first.rst)
 place_first,a6cd0a1,place,-75.3,-1185,,,,,66018,scan_en held at 0 in the report; no setup repair yet; 53.1% at floorplan
+place_timing_1,a6cd0a1,place,-43.3,-61,,,,10133,65837,requantizer tap mask removed and result registered; step not committed (place_timing.rst)
+place_timing_2,a6cd0a1,place,-51.4,-194,,,,10248,66069,plus merge register and lane and kernel average; merge-table read now worst (place_timing.rst)
+place_timing_3,a6cd0a1,place,4.9,0,,,,10280,66165,RTL of 0acf4f8 on the stream units of a6cd0a1 (place_timing.rst)
+place_timing_4,0acf4f8,place,4.6,0,,,,10285,66160,scan_en held at 0 in the report (place_timing.rst)
+place_timing_5,faed8b6,place,8.1,0,,,,10263,66087,31-bit magnitude adder (place_timing.rst)
+place_abc650,a6cd0a1,place,40.2,0,,,,10316,66423,run 3 with abc -D 650 in flow/synth.tcl; tried only (place_timing.rst)
