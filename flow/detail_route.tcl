@@ -10,7 +10,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Route on the global guides
 set reports $build_dir/reports
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 write_db $build_dir/5_route.odb
 
 # Count what the router left

@@ -94,10 +94,14 @@ define draw_picture
 	@echo "picture: $(2)"
 endef
 
-picture: runs/layout_place.png runs/layout_final.png
+picture: runs/layout_place.png runs/layout_final.png runs/route_congestion.png
 
 runs/layout_place.png: $(FLOW_BUILD)/3_place.odb flow/picture.tcl
 	$(call draw_picture,$<,$@)
 
 runs/layout_final.png: $(FLOW_BUILD)/6_final.odb flow/picture.tcl
 	$(call draw_picture,$<,$@)
+
+runs/route_congestion.png: $(FLOW_BUILD)/5_1_grt.odb
+	@convert $(FLOW_BUILD)/reports/5_1_congestion.png -resize 720x -colors 64 $@
+	@echo "picture: $@"

@@ -17,7 +17,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 set reports $build_dir/reports
 file mkdir $reports
-pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # Picture of the congestion map

@@ -7,3 +7,9 @@ place_timing_3,a6cd0a1,place,4.9,0,,,,10280,66165,RTL of 0acf4f8 on the stream u
 place_timing_4,0acf4f8,place,4.6,0,,,,10285,66160,scan_en held at 0 in the report (place_timing.rst)
 place_timing_5,faed8b6,place,8.1,0,,,,10263,66087,31-bit magnitude adder (place_timing.rst)
 place_abc650,a6cd0a1,place,40.2,0,,,,10316,66423,run 3 with abc -D 650 in flow/synth.tcl; tried only (place_timing.rst)
+tree_1,d0048c8,cts,8.5,0,7.5,,,11333,78246,placement of d0048c8; level balancing; SRAMs 100 ps ahead; 5913 hold buffers (clock_tree.rst)
+tree_1,d0048c8,global route,-3.4,-31.7,-3.7,0,,11340,78314,24.7% usage; repaired at route parasitics (route.rst)
+tree_1,d0048c8,detailed route,,,,,16846,11340,78314,stopped in iteration 1 after 22080 markers in iteration 0 (route.rst)
+tree_2,b7dbb47,cts,9.5,0,6.8,,,,,placement of a6cd0a1; gated branches delayed; 10984 hold buffers at 10 ps margin (clock_tree.rst)
+tree_3,6ea9108,cts,7.8,0,-1.9,,,11086,72955,placement of a6cd0a1; HB delay cells for hold at 3 ps margin; 4667 hold buffers (clock_tree.rst)
+tree_3,6ea9108,global route,-32.3,-130.1,-4.5,0,,11147,73503,25.5% usage; merge table read path left (route.rst)
