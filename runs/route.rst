@@ -1,0 +1,63 @@
+Routing
+=======
+
+Signals are routed on M2 to M7 and the clock tree on M4 to M7. M8 and M9
+carry only the power grid. ``flow/route.tcl`` routes globally with a 25%
+track reduction on every signal layer, draws the congestion map, repairs
+setup and hold at global-route parasitics and routes the moved nets again.
+``flow/detail_route.tcl`` then routes on eight threads.
+
+Global route
+------------
+
+Every global route so far had no overflow. The congestion map below is from
+the frozen placement (RTL ``faed8b6``, flow ``598d992``). It is highest in the
+channel east of the weight banks, where each bank has 521 signal pins, and
+above the west half of the south row of row memories. Neither reaches
+overflow.
+
+.. image:: route_congestion.png
+
+=================  ======  =======  =======  =======  =======  =======  =======
+Placement          M2      M3       M4       M5       M6       M7       Total
+=================  ======  =======  =======  =======  =======  =======  =======
+``d0048c8``        42.5%   35.8%    29.5%    11.2%    20.3%    2.1%     24.7%
+``a6cd0a1``        43.8%   37.1%    29.9%    12.2%    19.4%    3.0%     25.5%
+frozen             42.8%   36.3%    29.0%    11.6%    18.0%    2.8%     24.7%
+=================  ======  =======  =======  =======  =======  =======  =======
+
+Repair at global-route parasitics took the ``a6cd0a1`` route from -34.1 to
+-32.3 ps of setup slack at SS (TNS from -2,007 to -130 ps) and inserted 509
+hold cells. What was left there are the merge-table read registers, which
+the 128:1 byte multiplexer feeds::
+
+  u_exposure_merge.read_data_q[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1382.31 1414.64  -32.33 (VIOLATED)
+
+On the frozen placement the route started at -9.2 ps and ended at -30.0 ps
+(TNS -32.0 ps), because the nets that repair moved were routed again longer.
+The one path left is the enable of a merge-table clock gate. It starts at
+the core reset register, whose clock arrives 446 ps after the edge at SS,
+while the gate's clock pin sees it after 298 ps and the gate needs 80 ps of
+setup::
+
+  u_exposure_merge.g_pending[42].u_gate_a.u_icg/ENA (ICGx1_ASAP7_75t_R) 1134.59 1164.64  -30.04 (VIOLATED)
+
+=================  =========  ==========  =========  ==========  ======
+Frozen placement   SS setup   SS TNS      FF hold    FF TNS      Cells
+=================  =========  ==========  =========  ==========  ======
+after the tree     15.1 ps    0           1.9 ps     0           72,561
+global route       -9.2 ps    -31.8 ps    -13.0 ps   -156.5 ps   72,561
+after repair       -30.0 ps   -32.0 ps    -2.0 ps    -8.5 ps     72,817
+=================  =========  ==========  =========  ==========  ======
+
+Detailed route
+--------------
+
+The first detailed route, on the placement of ``d0048c8``, ended iteration 0
+with 22,080 markers after 22 minutes (2 h 50 min of processor time, 25 GB)::
+
+  [INFO DRT-0199]   Number of violations = 22080.
+
+Halfway through iteration 1 it stood at 16,846 markers. It was stopped there
+to free the cores for the frozen placement, so no marker types were read.
+The router now writes its markers after every iteration.
