@@ -8,14 +8,15 @@ the seven SRAM clock pins off ``clk``. After the tree it drives the tree from
 a buffer at the ``clk`` pin, hangs each SRAM on the free-running register
 tree about 100 ps ahead of the registers at SS, and delays the gated branches
 that arrive early. Setup is then repaired with a 10 ps margin and hold with a
-3 ps margin, at SS and FF together. Four builds decided these steps. The
-first two ran on the placement of commit ``d0048c8`` in ``build/route-dev``,
-the last two on the placement made by the flow at ``a6cd0a1``.
+3 ps margin, at SS and FF together. A trial tree and three builds decided
+these steps. The trial and build 1 ran on the placement of commit
+``d0048c8`` in ``build/route-dev``, builds 2 and 3 on the placement made by
+the flow at ``a6cd0a1``. Build 4 is the frozen placement (RTL ``faed8b6``).
 
 SRAMs on their nearest leaf
 ---------------------------
 
-In the first build each SRAM took the leaf of the free-running tree nearest
+In the trial tree each SRAM took the leaf of the free-running tree nearest
 its clock pin. The SRAMs were then clocked 20 to 50 ps after the mean
 register, and every SRAM input missed hold at FF before repair::
 
@@ -71,6 +72,7 @@ Build  Tree                  SS latency      FF latency      Hold       Hold cel
 1      balance levels        377-508 (130)   216-288 (72)    5,926      5,913         78,246
 2      branches delayed      436-499 (63)    255-294 (39)    7,181      10,984        not kept
 3      as 2, HB cells, 3 ps  471-524 (52)    274-319 (44)    5,045      4,667         72,955
+4      as 3, frozen          388-480 (92)    228-282 (54)    4,180      3,984         72,561
 =====  ====================  ==============  ==============  =========  ============  ===========
 
 Figures are at placement parasitics after repair, from the ``clock:`` lines
@@ -81,8 +83,10 @@ route repairs.
 Not settled
 -----------
 
-Delaying the early branches raised the mean insertion delay at SS from 437
-to 487 ps. The clock gates' enable checks see the largest skew of the block,
+Only early branches are delayed. On the frozen placement a few gated
+branches arrive late (480 ps against a mean of 417 ps at SS), and the spread
+is 92 ps there. Delaying the early branches raised the mean insertion delay
+at SS from 437 to 487 ps on the ``a6cd0a1`` placement. The clock gates' enable checks see the largest skew of the block,
 because a gate's clock pin is reached about 250 ps before the registers that
 drive its enable (``253.8 setup skew`` in build 2), and they were not looked
 at separately. The tree builder puts the 292 gates on a tree of their own
