@@ -15,3 +15,4 @@ tree_3,6ea9108,cts,7.8,0,-1.9,,,11086,72955,placement of a6cd0a1; HB delay cells
 tree_3,6ea9108,global route,-32.3,-130.1,-4.5,0,,11147,73503,25.5% usage; merge table read path left (route.rst)
 route_frozen,934faa8,cts,15.1,0,1.9,,,11236,72561,frozen placement (RTL faed8b6); 3984 hold cells; SS latency 388-480 ps (clock_tree.rst)
 route_frozen,934faa8,global route,-30.0,-32.0,-2.0,0,,11262,72817,24.7% usage; one clock-gate enable left (route.rst)
+place_frozen,598d992,place,37.5,0,,,,10289,66223,frozen RTL faed8b6 with abc -D 650; scan_en held at 0 in the report

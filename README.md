@@ -8,45 +8,60 @@ and the exposure merge blends the three into four 20-bit linear pixels. The
 block takes one quad every 16 cycles of a 941 ps clock (265.7 Mpixel/s) and
 is built as one flat ASAP7 macro, `ajloun_hdr`, with seven SRAMs.
 
-The specification is in [doc/specification.rst](doc/specification.rst), the
-ports and registers in [doc/interface.rst](doc/interface.rst).
+![Placed layout of the frozen netlist](runs/layout_place.png)
 
-![Placed layout](runs/layout_place.png)
+The specification is [doc/specification.rst](doc/specification.rst), the
+ports, registers and stream rules are in [doc/interface.rst](doc/interface.rst),
+and [doc/integration.rst](doc/integration.rst) says how to connect the macro.
 
 ## Status
 
-The design is not signed off. See "Targets" below for what is met, and
-`signoff/pending` for every open item with its figure and cause.
+The design is **not signed off**. The RTL is frozen at commit `faed8b6`
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The testbench, coverage,
+mutants, the four-state and scan checks, and the flow through placement pass
+in CI. Clock tree, routing, GDS and the full `signoff` run are the open work:
+`signoff/pending` lists every item that is not met yet, with its figure.
 
 ## Targets
 
+Figures come from the CI run of commit `598d992` (frozen RTL) unless the run
+column names another. Placement figures are before the clock tree.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench, workload) | at least 265 Mpixel/s | | |
-| Core clock, setup at SS | 941 ps, WNS at least 0 | | |
-| Hold at FF | at least 0 | | |
-| Placed cells | about 50,000 (ceiling 100,000) | | |
-| SLVT share | at most 35% | | |
-| Utilization at floorplan | 53% | | |
-| Die aspect | 1.5:1, long edge north | | |
-| Scan chains | 16, balanced within one flop | | |
-| Static IR drop at SS | at most 3% per rail | | |
-| Slice registers after routing | within one row of site | | |
+| Throughput (bench, workload) | at least 265 Mpixel/s | 265.7 Mpixel/s | CI, `598d992` |
+| Core clock, placed setup at SS | 941 ps, WNS no worse than -47 ps | +37.5 ps, TNS 0 (scan_en at 0, ideal clock) | `make place` at `598d992`; [place_timing.rst](runs/place_timing.rst) |
+| Placed cells | about 50,000 planned, ceiling 100,000 | 66,223 before the clock tree | `make place` at `598d992` |
+| Synthesized cells | about 50,000 planned, ceiling 100,000 | 65,183 (13,244 flops) | CI, `598d992`; [synth_first.rst](runs/synth_first.rst) |
+| SLVT share | at most 35% of cells | 8.2% at synthesis | CI, `598d992` |
+| Utilization at floorplan | 53% | 52.96% | CI, `598d992` |
+| Die aspect | 1.5:1, long edge north | 217.080 x 144.720 um, 1.5000:1 | CI, `598d992` |
+| Scan chains | 16, balanced within one flop | 16 chains of 827 or 828 flops | CI, `598d992` |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | CI, `598d992` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | CI, `598d992` |
+| Hold at FF, routed | at least 0 | not yet measured | |
+| Static IR drop at SS | at most 3% per rail | not yet measured | |
+| Slice registers after routing | within one row of site | not yet measured | |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff` on lock, design and bench, synthesis through placement, the early sign-off run and the floorplan check |
+| `make ci` | the test command: model tests, `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation, synthesis through placement, the floorplan and scan check, the scan shift simulation and the early sign-off run |
 | `make place` | synthesis, floorplan, power grid and placement into `build/ajloun_hdr/` |
+| `make clock route detail-route eco final` | clock tree, global and detailed routing, the ECO stage, fill and GDS |
+| `make views` | hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC |
+| `make signoff` | everything from a clean checkout to GDS, then the full `signoff` run and `make checks` (hours, outside CI) |
 | `make checks` | the project's own checks: four-state reset simulation, scan shift simulation, targets that `signoff` does not measure |
 | `make cases` | rewrites the test vectors in `tests/cases/` from the reference model |
 
-`build/` holds every generated file and is never committed.
+`build/` holds every generated file and is never committed. A stage reruns
+when the content of its inputs changes.
 
 ## Required tools
 
-`signoff` (the project's sign-off command; only SIGNOFF PASS signs the design
-off), Yosys with `read_slang`, OpenROAD, OpenROAD-flow-scripts' ASAP7 platform
-at `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
-jq.
+`signoff` is the project's sign-off command, and only its SIGNOFF PASS signs
+the design off. The flow and checks also need Yosys with `read_slang`,
+OpenROAD, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
+Verilator, Icarus Verilog, KLayout, ImageMagick (for `make picture`),
+Python 3 and GNU make.
