@@ -68,8 +68,9 @@ named by their ``+test`` argument.
      - serious
      - Vertical M7 straps join M6 and M8, with via cut pitches that meet the
        spacing rules.
-     - ``check_power_grid`` at the floorplan. Grid and IR drop at SS in the
-       full sign-off run (not yet run).
+     - ``check_power_grid`` at the floorplan: every shape of VDD and VSS
+       connected (``make floorplan``, commit ``598d992``). Grid and IR drop
+       at SS in the full sign-off run, not yet run.
    * - DR-7
      - With synchronous clears alone, the handshake outputs stay high for one
        to three edges after ``rst_n`` falls, so beats are accepted while the
@@ -88,20 +89,24 @@ named by their ``+test`` argument.
      - serious
      - A channel of about 16 um east of the banks for the read and write
        registers and the bank multiplexer. Every pin side faces a channel.
-     - Global-route overflow and the congestion map at the banks (not yet
-       run).
+     - Global route of the frozen placement: no overflow, 24.7% usage. The
+       congestion map peaks in the channel east of the banks and stays below
+       overflow (``runs/route.rst``).
    * - DR-9
      - Every SRAM input needs 25 to 45 ps of hold at FF, about 4,500 buffers
        on 898 pins, which takes the whole buffer allowance.
      - minor
      - The placed estimate is 50,000 to 53,000 cells.
-     - Cell counts at synthesis and after hold repair, in ``runs/``.
+     - 65,183 cells at synthesis, 72,561 after the clock tree with 3,984
+       hold cells, on the frozen placement (``runs/clock_tree.rst``). The
+       kit's hold-buffer delay cells took the hold cells from 10,984 to
+       4,667 on an earlier placement.
    * - DR-10
      - The 1.5:1 ratio was applied to the core, so the die with its margins
        is 1.486:1.
      - minor
      - The die is 1.5:1 and the core is derived from it.
-     - The floorplan check in CI.
+     - The floorplan check in CI: die 217.080 x 144.720 um, 1.5000:1.
    * - DR-11
      - With ``hdr_tready`` registered at the pin, the output register cannot
        load the next beat in the cycle after a transfer, so a beat is sent
