@@ -53,6 +53,16 @@ after repair       -30.0 ps   -32.0 ps    -2.0 ps    -8.5 ps     72,817
 Detailed route
 --------------
 
+On the frozen placement the router ended iteration 0 with 20,811 markers
+after 23 minutes, most of them on M2, and iteration 1 with 2,575 after
+another 32 minutes (27.7 GB at its peak)::
+
+  [INFO DRT-0199]   Number of violations = 20811.
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+  eolKeepOut           0      0   5583      0    696      0    799      0     96
+  Short                0      2   2225     58    513     13    654     30     90
+  [INFO DRT-0199]   Number of violations = 2575.
+
 The first detailed route, on the placement of ``d0048c8``, ended iteration 0
 with 22,080 markers after 22 minutes (2 h 50 min of processor time, 25 GB)::
 
