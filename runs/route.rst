@@ -63,6 +63,27 @@ another 32 minutes (27.7 GB at its peak)::
   Short                0      2   2225     58    513     13    654     30     90
   [INFO DRT-0199]   Number of violations = 2575.
 
+Iterations 2 to 5 took it to 1,813, 37, 9 and 9 markers, and the last marker
+stayed through the remaining iterations, about 100 minutes after the start.
+The route has 549 mm of wire and 770,254 vias, and ``check_antennas`` finds
+nothing. The marker left is at the abutment of the two weight banks, where the
+wire to ``u_weight_bank0`` read data bit 0 on M4 is too close to
+``u_weight_bank1``::
+
+  violation type: Metal Spacing
+  	srcs: net:bank0_read_data\[0\] inst:u_weight_bank1.u_macro
+  	bbox = (35.3740, 72.7200) - (35.4100, 72.7680) on Layer M4
+
+The banks abut in the floorplan, which leaves the lowest pin of the upper
+bank no room for its access wire. A gap of whole M4 tracks between the banks
+would remove it, and this needs a new floorplan.
+
+With extracted parasitics the routed design has 84.3 ps of setup slack at SS
+and misses hold by 48.8 ps at SS and 33.1 ps at FF (TNS -1,276 and -5,825 ps),
+mostly on scan inputs::
+
+  u_register_port.irq_q$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)  202.17  169.04  -33.13 (VIOLATED)
+
 The first detailed route, on the placement of ``d0048c8``, ended iteration 0
 with 22,080 markers after 22 minutes (2 h 50 min of processor time, 25 GB)::
 

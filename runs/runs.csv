@@ -16,3 +16,4 @@ tree_3,6ea9108,global route,-32.3,-130.1,-4.5,0,,11147,73503,25.5% usage; merge 
 route_frozen,934faa8,cts,15.1,0,1.9,,,11236,72561,frozen placement (RTL faed8b6); 3984 hold cells; SS latency 388-480 ps (clock_tree.rst)
 route_frozen,934faa8,global route,-30.0,-32.0,-2.0,0,,11262,72817,24.7% usage; one clock-gate enable left (route.rst)
 place_frozen,598d992,place,37.5,0,,,,10289,66223,frozen RTL faed8b6 with abc -D 650; scan_en held at 0 in the report
+route_frozen,934faa8,detailed route,84.3,0,-33.1,,1,11262,72817,extracted; hold TNS -5825 ps at FF and -1276 at SS; marker at the weight-bank abutment (route.rst)
