@@ -17,3 +17,4 @@ route_frozen,934faa8,cts,15.1,0,1.9,,,11236,72561,frozen placement (RTL faed8b6)
 route_frozen,934faa8,global route,-30.0,-32.0,-2.0,0,,11262,72817,24.7% usage; one clock-gate enable left (route.rst)
 place_frozen,598d992,place,37.5,0,,,,10289,66223,frozen RTL faed8b6 with abc -D 650; scan_en held at 0 in the report
 route_frozen,934faa8,detailed route,84.3,0,-33.1,,1,11262,72817,extracted; hold TNS -5825 ps at FF and -1276 at SS; marker at the weight-bank abutment (route.rst)
+signoff_first,e06b236,final (no ECO),-15.9,-28.2,-10.3,0,1,11262,,signoff groups on the unrepaired route; drc and lvs pass; netlist name clash stops power/ir/logic (signoff_first.rst)
