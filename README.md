@@ -8,7 +8,7 @@ and the exposure merge blends the three into four 20-bit linear pixels. The
 block takes one quad every 16 cycles of a 941 ps clock (265.7 Mpixel/s) and
 is built as one flat ASAP7 macro, `ajloun_hdr`, with seven SRAMs.
 
-![Placed layout of the frozen netlist](runs/layout_place.png)
+![Routed layout of the frozen netlist](runs/layout_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports, registers and stream rules are in [doc/interface.rst](doc/interface.rst),
@@ -19,29 +19,40 @@ and [doc/integration.rst](doc/integration.rst) says how to connect the macro.
 The design is **not signed off**. The RTL is frozen at commit `faed8b6`
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The testbench, coverage,
 mutants, the four-state and scan checks, and the flow through placement pass
-in CI. Clock tree, routing, GDS and the full `signoff` run are the open work:
-`signoff/pending` lists every item that is not met yet, with its figure.
+in CI. The frozen netlist has been routed and filled, and its GDS passes
+`signoff`'s DRC and LVS, but the ECO stage that repairs the routed database
+has not yet run to the end. The first sign-off of the routed layout
+([runs/signoff_first.rst](runs/signoff_first.rst)) misses setup by 15.9 ps
+and hold by 10.3 ps, and a clock buffer named like its own net stops every
+check that reads the routed netlist (power, IR drop, equivalence, crossings,
+gate-level simulation and the scan shift check on the routed netlist).
+`signoff/pending` lists every open item with its figure.
 
 ## Targets
 
-Figures come from the CI run of commit `598d992` (frozen RTL) unless the run
-column names another. Placement figures are before the clock tree.
+Figures come from the CI run of commit `598d992` (frozen RTL), from
+`make place` at that commit, or from the routed layout of
+[runs/signoff_first.rst](runs/signoff_first.rst) (`make targets` and
+`signoff` on `6_final` before its ECO), as the run column says.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput (bench, workload) | at least 265 Mpixel/s | 265.7 Mpixel/s | CI, `598d992` |
-| Core clock, placed setup at SS | 941 ps, WNS no worse than -47 ps | +37.5 ps, TNS 0 (scan_en at 0, ideal clock) | `make place` at `598d992`; [place_timing.rst](runs/place_timing.rst) |
-| Placed cells | about 50,000 planned, ceiling 100,000 | 66,223 before the clock tree | `make place` at `598d992` |
-| Synthesized cells | about 50,000 planned, ceiling 100,000 | 65,183 (13,244 flops) | CI, `598d992`; [synth_first.rst](runs/synth_first.rst) |
-| SLVT share | at most 35% of cells | 8.2% at synthesis | CI, `598d992` |
+| Placed setup at SS | WNS no worse than -47 ps | +37.5 ps, TNS 0 (scan_en at 0, ideal clock) | `make place`, `598d992` |
+| Routed setup at SS | at least 0 | -15.9 ps on 2 endpoints | routed, before ECO |
+| Routed hold at FF | at least 0 | -10.3 ps on 51 endpoints | routed, before ECO |
+| Cells | about 50,000 planned, ceiling 100,000 | 65,183 synthesized, 72,819 placed after the clock tree and repair | CI; `make targets`, routed |
+| SLVT share | at most 35% of cells | 4.2% | `make targets`, routed |
 | Utilization at floorplan | 53% | 52.96% | CI, `598d992` |
 | Die aspect | 1.5:1, long edge north | 217.080 x 144.720 um, 1.5000:1 | CI, `598d992` |
 | Scan chains | 16, balanced within one flop | 16 chains of 827 or 828 flops | CI, `598d992` |
+| Slice registers after routing | within one row of site | 4,832 registers, all on their sites | `make targets`, routed |
+| Clock tree, clk | no limit given | 466.7 ps insertion, 142.8 ps skew at SS | `make targets`, routed |
+| Clock gating | every enabled register group | 95.2% of flops behind 301 ICGs | `make targets`, routed |
 | Coverage | 90% of lines and branches | 99.8% and 99.7% | CI, `598d992` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | CI, `598d992` |
-| Hold at FF, routed | at least 0 | not yet measured | |
-| Static IR drop at SS | at most 3% per rail | not yet measured | |
-| Slice registers after routing | within one row of site | not yet measured | |
+| DRC and LVS | no error beyond a stock block's | pass | routed, before ECO |
+| Static IR drop at SS | at most 3% per rail | not measured: the routed netlist cannot be read | routed, before ECO |
 
 ## Using the repository
 
