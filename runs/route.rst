@@ -92,3 +92,15 @@ with 22,080 markers after 22 minutes (2 h 50 min of processor time, 25 GB)::
 Halfway through iteration 1 it stood at 16,846 markers. It was stopped there
 to free the cores for the frozen placement, so no marker types were read.
 The router now writes its markers after every iteration.
+
+Hand-off
+--------
+
+The timing ECO did not run through (``eco.rst``), so fill, the final
+database, the GDS and the views were made from the routed database as it is.
+``make targets`` on ``6_final.odb`` passes: 72,819 cells, SLVT 4.2%, 95.2% of
+the flops behind 301 clock gates, and all 4,832 slice registers at their
+sites (worst offset 0.000 um). Its clock figures, measured there on the final
+database, are an insertion of 382 to 525 ps (mean 467 ps) and 143 ps of skew
+for ``clk``, and 147 to 157 ps for ``cfg_clk``. A full ``signoff run`` was
+started on this database but had not finished when this record was written.

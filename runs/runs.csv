@@ -18,3 +18,5 @@ route_frozen,934faa8,global route,-30.0,-32.0,-2.0,0,,11262,72817,24.7% usage; o
 place_frozen,598d992,place,37.5,0,,,,10289,66223,frozen RTL faed8b6 with abc -D 650; scan_en held at 0 in the report
 route_frozen,934faa8,detailed route,84.3,0,-33.1,,1,11262,72817,extracted; hold TNS -5825 ps at FF and -1276 at SS; marker at the weight-bank abutment (route.rst)
 signoff_first,e06b236,final (no ECO),-15.9,-28.2,-10.3,0,1,11262,,signoff groups on the unrepaired route; drc and lvs pass; netlist name clash stops power/ir/logic (signoff_first.rst)
+route_frozen,934faa8,eco,,,,,,,,stopped: GRT-0232 in hold repair; with allow_congestion 916905 markers in the first router pass (eco.rst)
+route_frozen,934faa8,final,84.3,0,-33.1,,1,11262,72819,made from 5_route.odb without ECO; targets PASS, slice registers at their sites (route.rst)
