@@ -59,9 +59,10 @@ clock_tree_synthesis -root_buf $buffer -buf_list $buffer -library asap7sc7p5t_IN
 
 # Drive the core tree from a buffer at the pin
 # Without it the port's own driver (BUFx2 in the SDC) drives the wire to the tree's root, 60 ps with a
-# 133 ps slew at SS.
+# 133 ps slew at SS. The buffer and its net get different base names, because insert_buffer can give both
+# the same number and the written netlist then names a cell and a wire alike.
 set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-insert_buffer -buffer_cell $buffer -net clk -buffer_name clk_root -net_name clk_root \
+insert_buffer -buffer_cell $buffer -net clk -buffer_name clk_root_buffer -net_name clk_root \
   -location [list [expr {double([$box xMax]) / $dbu + 1.0}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
 
 # Legalize the tree buffers
@@ -158,7 +159,7 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$target - $mean > 15e-12} {
       lassign [$gate getLocation] x y
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_suffix -load_pins [get_pins [$gate getName]/CLK] \
-        -buffer_name gate_delay -net_name gate_delay -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        -buffer_name gate_delay_buffer -net_name gate_delay_clock -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       incr delayed
     }
   }
