@@ -103,4 +103,12 @@ the flops behind 301 clock gates, and all 4,832 slice registers at their
 sites (worst offset 0.000 um). Its clock figures, measured there on the final
 database, are an insertion of 382 to 525 ps (mean 467 ps) and 143 ps of skew
 for ``clk``, and 147 to 157 ps for ``cfg_clk``. A full ``signoff run`` was
-started on this database but had not finished when this record was written.
+started on this database. Its netlist checks (rtl, structure, crossings,
+equiv) could not read the routed netlist, because the buffer at the ``clk``
+pin and its net were both named ``clk_root8415``::
+
+  ERROR: Cannot add cell `\clk_root8415' because a signal with the same name was already created
+
+``flow/clock.tcl`` now gives the buffers and their nets different base names,
+which takes effect when the clock stage next runs. The rest of that sign-off
+run had not finished when this record was written.
