@@ -25,7 +25,9 @@ has not yet run to the end. The first sign-off of the routed layout
 ([runs/signoff_first.rst](runs/signoff_first.rst)) misses setup by 15.9 ps
 and hold by 10.3 ps, and a clock buffer named like its own net stops every
 check that reads the routed netlist (power, IR drop, equivalence, crossings,
-gate-level simulation and the scan shift check on the routed netlist).
+gate-level simulation and the scan shift check on the routed netlist). The
+clock stage now names its buffers apart from their nets, but the routed
+layout predates that change and has to be rebuilt from the clock stage.
 `signoff/pending` lists every open item with its figure.
 
 ## Targets
