@@ -96,14 +96,18 @@ lassign [macro_size $block fakeram_256x64] row_width row_height
 # Each bank has 521 signal pins on its east edge, so a 16 um channel is kept east of the stack for the read
 # registers, the bank multiplexer and the write register.
 set bank_channel 16.0
-set stack_height [expr {2 * $bank_height}]
+# The banks stand 0.48 um (ten M4 tracks) apart. Abutted, the lowest pin of the upper bank lies 24 nm over
+# the lower bank's edge, and its M4 wire breaks the spacing rule against that bank (routing marker at
+# 35.392 72.744 um on the first routed layout). 46.8 um and the gap are whole numbers of M4 tracks, so the
+# upper bank's pins stay on track.
+set bank_gap 0.48
+set stack_height [expr {2 * $bank_height + $bank_gap}]
 set south_band [snap [expr {($core_y1 - $core_y0 - $stack_height) / 2}] 2.16]
 if {$south_band < 14.04} {
   error "floorplan: $south_band um under the weight banks is a sliver with no taps"
 }
 set bank1_y [expr {$core_y0 + $south_band}]
-# The banks abut: 46.8 um is a whole number of M4 tracks, so the upper bank's pins stay on track.
-set bank0_y [expr {$bank1_y + $bank_height}]
+set bank0_y [expr {$bank1_y + $bank_height + $bank_gap}]
 if {$core_y1 - ($bank0_y + $bank_height) < 14.04} {
   error "floorplan: the band over the weight banks is a sliver with no taps"
 }
