@@ -28,7 +28,6 @@ if {![design_is_routed]} {
   error "detail_route: some nets are not routed"
 }
 
-# Timing at routed parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_corner_timing detail_route
+# Timing at routed parasitics is reported by the ECO stage, from an extraction in a session of its own: the
+# extractor drops the router's patches from the database that it reads.
 puts "detail_route: done"

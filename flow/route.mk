@@ -48,11 +48,31 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detail_route.stamp
 	$(call route_stage,flow/detail_route.tcl,5_2_route,detail_route)
 
 # Timing ECO
+# The routed database is extracted in a session of its own, repaired, extracted again and timed.
+ECO_TCL := flow/rc.tcl flow/extract.tcl flow/eco.tcl flow/timing.tcl
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
-	$(call input_stamp,,$< $(CONSTRAINTS) $(ROUTE_TCL) flow/eco.tcl)
+	$(call input_stamp,ECO=$(ECO),$< $(CONSTRAINTS) $(ROUTE_TCL) $(ECO_TCL))
 
+# $(1) variable for the script, $(2) script, $(3) log name, $(4) summary prefix
+define eco_step
+	@echo "flow: $(3)"
+	@$(1) $(ROUTE_RUN) $(2) > $(FLOW_BUILD)/logs/$(3).log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/logs/$(3).log; exit 1; }
+	@grep -h '^$(4)' $(FLOW_BUILD)/logs/$(3).log
+endef
+
+# ECO=none hands the routed database on unrepaired, and times it all the same.
+ECO ?= repair
 $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/eco.stamp
-	$(call route_stage,flow/eco.tcl,5_3_eco,eco)
+	$(call eco_step,EXTRACT_STAGE=5_route,flow/extract.tcl,5_3_extract_route,rc:)
+ifeq ($(ECO),none)
+	@echo "flow: no ECO, 5_2_eco.odb is 5_route.odb"
+	@cp $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_2_eco.odb
+else
+	$(call eco_step,,flow/eco.tcl,5_3_eco,eco)
+endif
+	$(call eco_step,EXTRACT_STAGE=5_2_eco,flow/extract.tcl,5_3_extract_eco,rc:)
+	$(call eco_step,TIMING_STAGE=5_2_eco,flow/timing.tcl,5_3_timing_eco,timing:)
 
 # Fill, final database and GDS
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_2_eco.odb FORCE
@@ -63,7 +83,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.stamp
 
 # Hand-off views, one session for each corner and mode
 $(FLOW_BUILD)/views.stamp: $(FLOW_BUILD)/6_final.gds FORCE
-	$(call input_stamp,,$< $(FLOW_BUILD)/6_final.odb $(CONSTRAINTS) flow/setup.tcl flow/views.tcl)
+	$(call input_stamp,,$< $(FLOW_BUILD)/6_final.odb $(CONSTRAINTS) flow/setup.tcl flow/rc.tcl flow/views.tcl)
 
 $(FLOW_BUILD)/views/ajloun_hdr_FF.lib: $(FLOW_BUILD)/views.stamp
 	@echo "flow: views"

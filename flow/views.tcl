@@ -18,7 +18,11 @@ foreach path [concat $liberty($view_corner) $macro_liberty] {
 }
 
 # Extract the routed parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The database is only read here, so the extraction may share the session.
+source $flow_dir/rc.tcl
+set spef_file $views_dir/extracted_$mode$corner.spef
+extract_routed $spef_file
+read_spef $spef_file
 
 # Read the constraints
 # For a timing view, the copies leave out set_driving_cell, which would otherwise add the clock port's driver
@@ -55,14 +59,11 @@ if {$corner ne ""} {
 
   # Parasitics, abstract and netlist, once
   if {$mode eq "func"} {
-    file delete $views_dir/$design.spef
-    write_spef $views_dir/$design.spef
-    if {![file exists $views_dir/$design.spef]} {
-      error "views: no parasitics were extracted"
-    }
+    file copy -force $spef_file $views_dir/$design.spef
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     write_verilog $views_dir/$design.v
     file copy -force $build_dir/6_final.gds $views_dir/$design.gds
     puts "views: $design.spef, $design.lef, $design.v, $design.gds"
   }
 }
+file delete $spef_file
