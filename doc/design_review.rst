@@ -69,8 +69,10 @@ named by their ``+test`` argument.
      - Vertical M7 straps join M6 and M8, with via cut pitches that meet the
        spacing rules.
      - ``check_power_grid`` at the floorplan: every shape of VDD and VSS
-       connected (``make floorplan``, commit ``598d992``). Grid and IR drop
-       at SS in the full sign-off run, not yet run.
+       connected (``make floorplan``, commit ``598d992``). The whole sign-off
+       run on the second routed layout (flow ``ea68be3``) passes the grid
+       check and reads a static drop of 3.006% on VDD against 3%, still open
+       (``runs/signoff.rst``).
    * - DR-7
      - With synchronous clears alone, the handshake outputs stay high for one
        to three edges after ``rst_n`` falls, so beats are accepted while the

@@ -20,3 +20,7 @@ route_frozen,934faa8,detailed route,84.3,0,-33.1,,1,11262,72817,extracted; hold 
 signoff_first,e06b236,final (no ECO),-15.9,-28.2,-10.3,0,1,11262,,signoff groups on the unrepaired route; drc and lvs pass; netlist name clash stops power/ir/logic (signoff_first.rst)
 route_frozen,934faa8,eco,,,,,,,,stopped: GRT-0232 in hold repair; with allow_congestion 916905 markers in the first router pass (eco.rst)
 route_frozen,934faa8,final,84.3,0,-33.1,,1,11262,72819,made from 5_route.odb without ECO; targets PASS, slice registers at their sites (route.rst)
+route_2,ab52aa1,global route,1.3,0,-2.0,0,,,,banks 0.48 um apart; 25.0% usage; repaired at route parasitics (route.rst)
+route_2,ab52aa1,detailed route,6.9,0,-12.6,,0,,,0 markers after 87 min (28.3 GB); flow timing from the new extraction (eco.rst)
+route_2,ea68be3,eco,,,,,,,,177 hold cells and 53 ties; stopped with DRT-1231 in router iteration 2 (eco.rst)
+signoff_2,ea68be3,final (ECO=none),6.9,0,-13.7,0,0,,,whole signoff run with --record; hold -24.0 ps at SS; IR 3.006% (signoff.rst)
