@@ -6,8 +6,9 @@ made by ``make views ECO=none`` (floorplan ``ab52aa1``, flow ``ea68be3``, RTL
 ``faed8b6``): routed with no marker, filled and streamed, with no ECO. It wrote
 ``runs/signoff.csv``. Its verdict was SIGNOFF FAIL, because seven rows of
 ``signoff/pending`` no longer had anything failing under them; those rows have
-been removed since. A second whole run with the new pending list was started
-and had not finished when this record was written.
+been removed since. A second whole run with the new pending list and the same
+layout ended SIGNOFF OPEN: 23 checks pass, and rtl, ir, slack, clocks and
+electrical are open, each under its pending row.
 
 ============  =======  ======================================================
 Check         Verdict  Figure

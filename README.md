@@ -31,8 +31,8 @@ over 60 ps of slew at TT and one port register's skew, IR drop on VDD at
 The ECO stage meant for the first four ([runs/eco.rst](runs/eco.rst)) stopped
 in detailed routing (DRT-1231) and the layout is handed on unrepaired. That
 run's verdict was SIGNOFF FAIL only because seven pending rows had nothing
-left under them; they are removed, and the run that judges the new list had
-not finished when this was written.
+left under them; they are removed, and a second whole run on the same layout
+ends SIGNOFF OPEN (23 passed; open: rtl, ir, slack, clocks, electrical).
 
 ## Targets
 
