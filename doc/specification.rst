@@ -370,19 +370,20 @@ Floorplan
 ---------
 
 The die is a rectangle at 1.5:1 with its long edge north. The core is sized
-for a starting utilization of 53% of cells and macros. The frozen netlist
-(RTL of commit ``faed8b6``) has 9,196 um2 of cells, and the seven SRAMs take
-6,623 um2, so the core needs 15,819 / 0.53 = 29,847 um2. The die edges are
+for a starting utilization of 53% of cells and macros. The netlist of the
+frozen RTL (commit ``faed8b6``), synthesized so that every RTL register keeps
+a register of its own, has 9,477 um2 of cells, and the seven SRAMs take
+6,623 um2, so the core needs 16,100 / 0.53 = 30,377 um2. The die edges are
 kept at multiples of 0.81 um and 0.54 um, which hold whole sites and row pairs
 at exactly 1.5:1, and the core lies 2.16 um inside the die on every side:
 
 =====================  ==========================  ============
 Outline                Size (um)                   Area (um2)
 =====================  ==========================  ============
-Die                    217.080 x 144.720           31,416
-Core                   212.760 x 140.400           29,872
-Cells and macros                                   15,819
-Starting utilization                               52.96%
+Die                    218.700 x 145.800           31,886
+Core                   214.380 x 141.480           30,330
+Cells and macros                                   16,100
+Starting utilization                               53.08%
 =====================  ==========================  ============
 
 The flow repeats this derivation from each synthesized netlist, so a changed

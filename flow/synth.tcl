@@ -31,14 +31,43 @@ read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $design
 
 # Generic synthesis without the adder map
-synth -top $design -flatten -noabc -extra-map $flow_home/platforms/common/lcu_kogge_stone.v
+# These are the steps of synth -flatten -noabc, with -keepdc on every optimization. Without it, Yosys merges
+# registers of equal input (the four groups' enables) and drops registers of constant input (low sum bits),
+# both legal only from a reset state. The RTL comparison starts from any matching state, so each dropped
+# partner left its loads unproved (2,758 registers on the routed layout). Arrays become memories that are
+# only collected, not widened, so that each word keeps its own register name (load_index_q[1][0]).
+hierarchy -check -top $design
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory_collect
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $flow_home/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check
+check
 
 # Name each flop after the register it holds
 # Renaming must come before the purge, which drops the inner register names in favour of the top-level nets.
 splitnets
 yosys rename -wire t:\$_*DFF*
 yosys rename -wire t:\$_DLATCH*
-opt -purge
+opt -purge -keepdc
 
 # Map flops to cells that have a scan twin
 set dont_use_args {}
@@ -47,7 +76,7 @@ foreach pattern $dont_use {
 }
 set seq_lib [lsearch -inline $liberty(SS) *SEQ_[lindex $vt_flavors 0]_SS*]
 dfflibmap -liberty $seq_lib {*}$dont_use_args
-opt
+opt -keepdc
 
 # Map logic for delay at the slow corner
 setundef -zero
