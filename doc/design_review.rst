@@ -108,7 +108,8 @@ named by their ``+test`` argument.
        is 1.486:1.
      - minor
      - The die is 1.5:1 and the core is derived from it.
-     - The floorplan check in CI: die 217.080 x 144.720 um, 1.5000:1.
+     - The floorplan check in CI: die 218.700 x 145.800 um, 1.5000:1
+       (``make check-floorplan``, synthesis of commit ``ee59432``).
    * - DR-11
      - With ``hdr_tready`` registered at the pin, the output register cannot
        load the next beat in the cycle after a transfer, so a beat is sent

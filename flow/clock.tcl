@@ -112,6 +112,43 @@ foreach iterm $sram_pins {
   puts [format "clock: %s on %s, driven at %.1f ps at SS" [[$iterm getInst] getName] [$best getName] [expr {$best_arrival * 1e12}]]
 }
 
+# Buffer clock nets with slow register clock pins
+# Sign-off allows 60 ps at a register's clock pin at TT. On the routed layout, gated branches whose registers
+# lie apart reached 74 ps there (about 80 ps at SS), while this estimate read them about 25 ps lower. Each
+# clock net that gives a register more than 45 ps at SS here gets a buffer at the centre of its loads. The
+# SRAMs' clock pins keep the drivers chosen above.
+estimate_parasitics -placement
+set slow_nets {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > 45.0} {
+    set net [get_nets -of_objects $pin]
+    dict set slow_nets [get_full_name $net] $net
+  }
+}
+dict for {name sta_net} $slow_nets {
+  set net [sta::sta_to_db_net $sta_net]
+  set sum_x 0
+  set sum_y 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set count [llength $loads]
+  insert_buffer -buffer_cell $buffer -load_pins $loads -buffer_name slew_buffer -net_name slew_clock \
+    -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+  puts [format "clock: %s buffered at the centre of its %d loads" $name $count]
+}
+puts "clock: [dict size $slow_nets] clock nets buffered for slew"
+detailed_placement
+
 # Find the clock gate above each register
 set gate_of {}
 foreach pin [sta::all_registers -clock_pins] {

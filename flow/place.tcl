@@ -104,6 +104,13 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 stitch_scan_chains $block
 write_db $build_dir/3_2_global.odb
 
+# Give each constant load its own tie cell
+# Synthesis ties every constant to one cell, whose net then crosses the die: on the routed layout one
+# TIELOx1 drove 47 register inputs, 27 of them over the slew limit at SS. Each load gets a tie beside it.
+foreach {cell port} [concat $tie_low $tie_high] {
+  repair_tie_fanout -separation 1 [lindex [get_lib_pins */$cell/$port] 0]
+}
+
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports

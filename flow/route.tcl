@@ -29,6 +29,19 @@ save_image -resolution 0.25 -display_option {{Heat Maps/Routing Congestion} true
 estimate_parasitics -global_routing
 report_corner_timing route_global
 
+# Hold margin at the input ports
+# On the routed layout, port hold paths lost up to 25 ps against this stage (scan_in[8] at SS), because the
+# routed tree moves each register's latency against the reference register of the port budgets. The flow
+# lowers their minimum input delay by 30 ps, so that repair leaves that margin. The SDC is unchanged.
+set core_inputs [get_ports {wgt_tdata* wgt_tlast wgt_tvalid raw_tdata* raw_tlast raw_tuser raw_tvalid hdr_tready}]
+set cfg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[15]}]
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_inputs [get_ports scan_in\[$chain\]]
+}
+set_input_delay {*}[at_mean_arrival clk] -min -30 $core_inputs
+set_input_delay {*}[at_mean_arrival cfg_clk] -min -30 $cfg_inputs
+puts "route: minimum input delay -30 ps on [expr {[llength $core_inputs] + [llength $cfg_inputs]}] port groups"
+
 # Repair at routed parasitics
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
@@ -39,6 +52,8 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
+# Time against the SDC again
+read_constraints route 1
 estimate_parasitics -global_routing
 report_corner_timing route_global_repaired
 report_design_area

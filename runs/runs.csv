@@ -24,3 +24,6 @@ route_2,ab52aa1,global route,1.3,0,-2.0,0,,,,banks 0.48 um apart; 25.0% usage; r
 route_2,ab52aa1,detailed route,6.9,0,-12.6,,0,,,0 markers after 87 min (28.3 GB); flow timing from the new extraction (eco.rst)
 route_2,ea68be3,eco,,,,,,,,177 hold cells and 53 ties; stopped with DRT-1231 in router iteration 2 (eco.rst)
 signoff_2,ea68be3,final (ECO=none),6.9,0,-13.7,0,0,,,whole signoff run with --record; hold -24.0 ps at SS; IR 3.006% (signoff.rst)
+route_3,ee59432,place,,,,,,,,synthesis with -keepdc (13665 flops); 378 TIELO and 6 TIEHI placed by repair_tie_fanout; die 218.700 x 145.800; M7 straps at 5.4 um
+route_3,ee59432,cts,11.8,0,-5.3,,,18332,,8 clock nets buffered for slew; SS latency 405.0-502.5 ps; 319 hold buffers
+route_3,ee59432,global route,-2.0,-2.0,0.3,0,,18362,,25.2% usage (M7 3.2%); input ports repaired with 30 ps of hold margin; SS hold +10.4
