@@ -1,238 +1,168 @@
 # Timing ECO on the routed database
-# The repair reads the routed parasitics, adds and resizes cells, legalizes only those, and routes again only
-# the nets whose pins changed, within guides of their own. Every other cell and wire stays as routed.
+# The repair only swaps cells between threshold flavours. ASAP7 draws the three flavours of a cell alike, apart
+# from the threshold implant, so every wire stays valid and nothing is routed again.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/rc.tcl
-set_thread_count 8
+set_thread_count $thread_count
 read_db $build_dir/5_route.odb
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 source $flow_dir/corners.tcl
 read_constraints eco 1
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Time the routed wires
 read_routed $build_dir/5_route.spef $corners
 report_corner_timing eco_before
-proc design_rule_violations {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
-puts "eco_before: [design_rule_violations] slew and capacitance violations"
 
-# Note every cell and the pins of every net before the repair
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# Flavours from slow to fast
+set flavours {R L SL}
+proc flavour_of {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} {
+    return [list $base $flavour]
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
+  return {}
 }
 
-# One tie cell for each load
-# Synthesis ties each constant to a single cell, whose net then crosses the die: on the first routed layout
-# one TIELOx1 drove 47 register inputs, 35 of them over the slew limit at SS (up to 727 ps). Each load gets a
-# tie cell of its own beside it.
-foreach {cell port} [concat $tie_low $tie_high] {
-  repair_tie_fanout -separation 1 [lindex [get_lib_pins */$cell/$port] 0]
+# Swap a cell to a neighbouring flavour, one step slower or faster
+proc swap_flavour {inst step} {
+  global flavours
+  set master [[$inst getMaster] getName]
+  set parts [flavour_of $master]
+  if {![llength $parts]} {
+    return ""
+  }
+  lassign $parts base flavour
+  set index [expr {[lsearch $flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
+  }
+  set target $base[lindex $flavours $index]
+  if {[get_lib_cells -quiet */$target] eq ""} {
+    return ""
+  }
+  replace_cell [$inst getName] $target
+  return $master
 }
 
-# Clock pins over the slew limit
-# Sign-off allows 60 ps at a register's clock pin at TT. A gated branch whose registers lie apart gave 74 ps
-# there on the first routed layout (80 ps at SS). Each clock net that gives a register more than 55 ps at SS
-# gets a buffer at the centre of its loads. The SRAMs' clock pins are left as the clock stage hung them, since
-# their arrival is set there.
-set slow_nets {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-    continue
+# Worst slack in ps, over both corners, of the paths through or to a pin
+# Paths are searched afresh after every swap: the timer's slack property of an inner pin keeps its old
+# required times after a cell is replaced.
+proc path_slack {option pin side} {
+  set worst 1e9
+  foreach path_end [find_timing_paths $option $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack] * 1e12)}]
   }
-  if {[get_property $pin slew_max] > 55.0} {
-    set net [get_nets -of_objects $pin]
-    dict set slow_nets [get_full_name $net] $net
-  }
+  return $worst
 }
-set clock_buffer BUFx12_ASAP7_75t_$primary_suffix
-set count 0
-dict for {name sta_net} $slow_nets {
-  set net [sta::sta_to_db_net $sta_net]
-  set sum_x 0
-  set sum_y 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr loads
-    }
-  }
-  insert_buffer -buffer_cell $clock_buffer -net $sta_net -buffer_name eco_clock_buffer \
-    -net_name eco_clock -location [list [expr {double($sum_x) / $loads / $dbu}] [expr {double($sum_y) / $loads / $dbu}]]
-  puts [format "eco: clock net %s buffered at the centre of its %d loads" $name $loads]
-  incr count
-}
-puts "eco: $count clock nets buffered for slew"
-
-# Repair slew and capacitance, then setup, then hold at both corners
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_hold 3
-
-# Legalize only what the repair added or resized
-# Cells that kept their master and place are locked, so that their wires stay valid.
-# The new and resized cells keep one site clear on each side: on the first ECO a hold buffer legalized against
-# a routed register left its D pin without an access point, and the router stopped (DRT-1231).
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed [get_cells [$inst getName]]
-  }
-}
-set changed_cells [llength $changed]
-if {$changed_cells} {
-  set_placement_padding -instances $changed -left 1 -right 1
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Nets to route again: new nets, nets whose pins changed, and nets on a cell that moved or changed master
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
-    continue
-  }
+proc cell_slack {inst side} {
+  set worst 1e9
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {min($worst, [path_slack -through $pin $side])}]
     }
   }
-}
-puts "eco: $changed_cells cells added, resized or moved; [dict size $touched] nets to route again"
-
-# Guides for the nets to route again
-# The box around a net's pins, widened by one routing cell and snapped to the cells, on every layer from M1 up
-# to the top signal layer, so that the detailed router can take any layer within it.
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-proc snap_down {value grid} {
-  set best [lindex $grid 0]
-  foreach line $grid {
-    if {$line <= $value} {
-      set best $line
-    }
-  }
-  return $best
-}
-proc snap_up {value grid} {
-  foreach line $grid {
-    if {$line >= $value} {
-      return $line
-    }
-  }
-  return [lindex $grid end]
-}
-set tech [ord::get_db_tech]
-set guide_layers {}
-set top_level [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
-    lappend guide_layers $layer
-  }
-}
-set die [$block getDieArea]
-set pitch_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-set pitch_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
-dict for {name net} $touched {
-  set x0 [$die xMax]; set y0 [$die yMax]; set x1 [$die xMin]; set y1 [$die yMin]
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    lappend boxes [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend boxes [$bterm getBBox]
-  }
-  foreach box $boxes {
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
-  if {![llength $boxes]} {
-    continue
-  }
-  set x0 [snap_down [expr {max([$die xMin], $x0 - $pitch_x)}] $grid_x]
-  set y0 [snap_down [expr {max([$die yMin], $y0 - $pitch_y)}] $grid_y]
-  set x1 [snap_up [expr {min([$die xMax], $x1 + $pitch_x)}] $grid_x]
-  set y1 [snap_up [expr {min([$die yMax], $y1 + $pitch_y)}] $grid_y]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  $net clearGuides
-  set below ""
-  foreach layer $guide_layers {
-    set guide_box [odb::new_Rect $x0 $y0 $x1 $y1]
-    odb::dbGuide_create $net $layer [expr {$below eq "" ? $layer : $below}] $guide_box 0
-    set below $layer
-  }
+  return $worst
 }
 
-# Route the changed nets
-set reports $build_dir/reports
-file mkdir $reports
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  error "eco: some nets are not routed"
+# Failing paths as names: the end pin and the cells back to the launching register
+# A timing edit invalidates the timer's path objects, so every path is read before the first swap. The
+# capturing register, the clock network and the SRAMs are left out.
+proc failing_paths {side corner target} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $target] {
+    set pins [[$path_end path] pins]
+    set cells {}
+    foreach pin [lrange $pins 1 end] {
+      if {[$pin is_top_level_port]} {
+        break
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        break
+      }
+      if {[lsearch -exact $cells [$inst getName]] < 0} {
+        lappend cells [$inst getName]
+      }
+      if {[regexp {^(SDF|DFF|DLL|ICG)} $master]} {
+        break
+      }
+    }
+    lappend found [list [get_full_name [lindex $pins 0]] $cells]
+  }
+  return $found
 }
-set markers 0
-set report [open $reports/5_3_eco_drc.rpt]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
+
+# Mend hold by slower flavours
+# Each miss takes the cells of its path one by one, from the end back, and keeps a swap only if the miss
+# shrinks and no setup path through the cell drops below 5 ps. Hold is mended to 2 ps, because the flow's
+# fast-corner hold has read about 1 ps away from sign-off's, and a swap can shift a neighbour's path by a
+# fraction of a picosecond, so the search is repeated.
+set hold_target 2.0
+set hold_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set swaps 0
+  foreach corner {FF SS} {
+    foreach item [failing_paths min $corner $hold_target] {
+      lassign $item end_name cells
+      set end_pin [get_pins $end_name]
+      foreach name $cells {
+        set before [path_slack -to $end_pin min]
+        if {$before >= $hold_target} {
+          break
+        }
+        set inst [$block findInst $name]
+        set master [swap_flavour $inst -1]
+        if {$master eq ""} {
+          continue
+        }
+        if {[path_slack -to $end_pin min] <= $before || [cell_slack $inst max] < 5.0} {
+          replace_cell $name $master
+        } else {
+          incr swaps
+        }
+      }
+    }
+  }
+  puts "eco: hold round $round, $swaps cells swapped"
+  incr hold_swaps $swaps
+  if {!$swaps} {
+    break
   }
 }
-close $report
-puts "eco: $markers markers"
-check_antennas -report_file $reports/5_3_eco_antennas.rpt
+puts "eco: $hold_swaps cells swapped to a slower flavour for hold"
+
+# Mend setup by faster flavours
+# Each miss takes the cells of its path and keeps a swap only if the miss shrinks and no hold path through the
+# cell goes negative.
+set setup_swaps 0
+foreach item [failing_paths max SS 0] {
+  lassign $item end_name cells
+  set end_pin [get_pins $end_name]
+  foreach name $cells {
+    set before [path_slack -to $end_pin max]
+    if {$before >= 0} {
+      break
+    }
+    set inst [$block findInst $name]
+    set master [swap_flavour $inst 1]
+    if {$master eq ""} {
+      continue
+    }
+    if {[path_slack -to $end_pin max] <= $before || [cell_slack $inst min] < 0} {
+      replace_cell $name $master
+    } else {
+      incr setup_swaps
+    }
+  }
+}
+puts "eco: $setup_swaps cells swapped to a faster flavour for setup"
+
+# Time the result on freshly read parasitics
+read_routed $build_dir/5_route.spef $corners
+report_corner_timing eco_after
 write_db $build_dir/5_2_eco.odb
 report_design_area
 puts "eco: done"

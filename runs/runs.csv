@@ -27,3 +27,5 @@ signoff_2,ea68be3,final (ECO=none),6.9,0,-13.7,0,0,,,whole signoff run with --re
 route_3,ee59432,place,,,,,,,,synthesis with -keepdc (13665 flops); 378 TIELO and 6 TIEHI placed by repair_tie_fanout; die 218.700 x 145.800; M7 straps at 5.4 um
 route_3,ee59432,cts,11.8,0,-5.3,,,18332,,8 clock nets buffered for slew; SS latency 405.0-502.5 ps; 319 hold buffers
 route_3,ee59432,global route,-2.0,-2.0,0.3,0,,18362,,25.2% usage (M7 3.2%); input ports repaired with 30 ps of hold margin; SS hold +10.4
+route_3,47f1b9c,detailed route,1.8,0,-4.0,,0,,,0 markers after 87 min (28.5 GB); 562 mm of wire and 790220 vias; 0 slew violations (route.rst)
+route_3,47f1b9c,eco,1.8,0,2.0,,0,,,71 cells swapped to a slower threshold flavour for hold; no wire changed (eco.rst)
