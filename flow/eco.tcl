@@ -95,6 +95,132 @@ proc failing_paths {side corner target} {
   return $found
 }
 
+# Registers on port paths
+# A register is on a port path if an input port reaches its data pin, or it reaches an output port, through
+# logic alone. The clock, scan enable and reset ports are left out.
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]
+}
+proc port_registers {block} {
+  set found {}
+  set seen {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk cfg_clk scan_en rst_n cfg_rst_n}} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[is_register $inst]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  set seen {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[is_register $inst]} {
+      dict set found [$inst getName] 1
+      continue
+    }
+    foreach in [$inst getITerms] {
+      if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+        lappend queue [$in getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Worst distance in ps of a port register's clock from the mean, at SS
+proc port_skew {registers} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means SS]
+  set worst 0
+  set late {}
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $registers [$inst getName]]} {
+      continue
+    }
+    set offset [expr {([dict get $corners SS] - $mean) * 1e12}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {$offset > 40.0} {
+      lappend late $inst
+    }
+  }
+  return [list $worst $late]
+}
+
+# Bring late port registers forward
+# Sign-off allows a port register's clock 47 ps from the mean at each corner. A gated branch whose gate hangs
+# on a heavily loaded leaf came 56 ps late at SS. For each port register more than 40 ps late, the gate above
+# it and the buffers between them take the fastest flavour. Buffers above the gate are left alone, because
+# they also clock registers off the port paths.
+set registers [port_registers $block]
+lassign [port_skew $registers] worst late
+puts [format "eco: %d port registers, worst %.1f ps from the mean at SS, %d more than 40 ps late" \
+  [dict size $registers] $worst [llength $late]]
+set clock_cells {}
+foreach inst $late {
+  set path {}
+  set iterm [$inst findITerm CLK]
+  while {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] == 0} {
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      foreach cell [concat $path [list $driver]] {
+        dict set clock_cells [$cell getName] $cell
+      }
+      break
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    lappend path $driver
+    set iterm [$driver findITerm A]
+  }
+}
+set clock_swaps 0
+dict for {name inst} $clock_cells {
+  while {[swap_flavour $inst 1] ne ""} {
+    incr clock_swaps
+  }
+}
+lassign [port_skew $registers] worst late
+puts [format "eco: %d clock cells swapped %d times, worst port register now %.1f ps from the mean at SS" \
+  [dict size $clock_cells] $clock_swaps $worst]
+
 # Mend hold by slower flavours
 # Each miss takes the cells of its path one by one, from the end back, and keeps a swap only if the miss
 # shrinks and no setup path through the cell drops below 5 ps. Hold is mended to 2 ps, because the flow's

@@ -1,15 +1,65 @@
 Timing ECO
 ==========
 
-``flow/eco.tcl`` repairs the routed database: it reads the routed wires'
-parasitics, repairs, legalizes only the new and resized cells, removes the
-wires of every net whose pins changed, gives those nets guides of their own
-and routes again. Two attempts have been made. Neither produced a repaired
-routed database, so the hand-off is made with ``make final ECO=none``, which
-passes ``5_route.odb`` on unrepaired and records its timing all the same.
+``flow/eco.tcl`` repairs the routed database by swapping cells between the
+three threshold flavours of the kit. ASAP7 draws the R, L and SL versions of
+a cell alike, apart from the threshold implant, so no wire or pin moves and
+nothing is routed again. The script reads ``5_route.odb`` with the SPEF that
+the stage extracted in a session of its own, and then:
 
-First attempt: incremental global route
----------------------------------------
+1. Takes each hold miss, and each path within 2 ps of one, at FF and then at
+   SS, and swaps the cells of its path one by one to the next slower flavour,
+   from the capturing end back to the launching register. A swap stays only
+   if the path's hold slack grows and no setup path through the cell drops
+   below 5 ps. The search repeats until a round swaps nothing.
+2. Takes each setup miss at SS and swaps its cells to the next faster
+   flavour, keeping a swap only if the setup slack grows and no hold path
+   through the cell goes negative.
+3. Reads the SPEF again and reports the result. The stage then extracts
+   ``5_2_eco.odb`` and times it in a fresh session.
+
+The clock network, the SRAMs and the capturing register are never swapped.
+Timing paths are searched afresh after each swap, because the timer's slack
+property of an inner pin keeps its old required times once a cell has been
+replaced.
+
+Third layout
+------------
+
+``make eco`` on the route of flow ``47f1b9c`` (synthesis of ``ee59432``):
+
+======================  ==========  =========  =========  ========  ==========
+Stage                   SS setup    SS hold    FF hold    FF TNS    Slew, cap
+======================  ==========  =========  =========  ========  ==========
+routed (``5_route``)    1.8 ps      7.9 ps     -4.0 ps    -26.6 ps  0, 0
+after the ECO           1.8 ps      13.4 ps    2.0 ps     0         0, 0
+======================  ==========  =========  =========  ========  ==========
+
+::
+
+  eco: hold round 1, 71 cells swapped
+  eco: hold round 2, 0 cells swapped
+  eco: 0 cells swapped to a faster flavour for setup
+  timing: FF setup 247.8 ps (tns 0.0), hold 2.0 ps (tns 0.0)
+
+A first version of the script mended hold only to 0 ps in one round. It
+swapped 21 cells and left one endpoint at -0.04 ps
+(``u_lane_array.g_lane[22].u_lane.accumulator_q[10]/SI``), which a swap
+elsewhere had moved. The 2 ps target and the repeated search came from that
+run.
+
+A trial of the same script on the global-route database, with 20 ps of
+extra hold uncertainty and estimated parasitics, showed that a replaced cell
+drops its nets' estimated parasitics: the timing read inside the session
+was far better than after a new estimate. With SPEF parasitics the figures
+inside the session and after the SPEF was read again agreed, so the script
+reads only extracted parasitics.
+
+The earlier ECO, which added cells and routed again, is described below. It
+never produced a routed database.
+
+Rerouting ECO, first attempt: incremental global route
+------------------------------------------------------
 
 On the first routed layout (floorplan with abutted weight banks, flow
 ``e06b236``) the script opened an incremental global route before the
@@ -48,8 +98,8 @@ pessimistic. The detailed-route stage no longer reports timing, since an
 extraction drops the router's patches from the database that it reads; the
 ECO stage's first step extracts ``5_route.odb``.
 
-Second attempt: own guides for the changed nets
------------------------------------------------
+Rerouting ECO, second attempt: own guides for the changed nets
+--------------------------------------------------------------
 
 On the second routed layout (banks 0.48 um apart, flow ``ab52aa1``) the
 script ran as committed then, without an incremental global route:
@@ -78,17 +128,11 @@ markers after 25 minutes, iteration 1 with 1,506 after another 25 minutes
 
   [ERROR DRT-1231] Pin u_exposure_merge.active_b\[288\]$_DFF_P_/D does not have access point
 
-That register was not among the changed cells. The script now keeps one
-site clear on each side of every new or resized cell while it legalizes
-them, so that no new cell abuts a routed register; that version has not run
-yet. At 25 minutes a router iteration, an ECO round costs more than an hour
-on this block, which did not fit in the session that made the hand-off.
+That register was not among the changed cells. A version that kept one
+site clear beside every new or resized cell was written but never run. At
+25 minutes a router iteration, such an ECO round costs more than an hour on
+this block, and that script has been replaced by the threshold swaps above.
 
-Open
-----
-
-- The ECO has not produced a routed database. The hand-off therefore
-  carries the routed misses that ``signoff/pending`` lists.
-- Repairing the tie nets and clock slew before detailed routing (in the
-  placement and clock stages) would take them out of the ECO altogether; the
-  flow does not do that yet.
+The tie split, the clock-slew buffers and a hold margin at the input ports
+have since moved ahead of detailed routing (placement, clock and
+global-route stages), which took those misses out of the ECO.

@@ -11,10 +11,10 @@ Global route
 ------------
 
 Every global route so far had no overflow. The congestion map below is from
-the frozen placement (RTL ``faed8b6``, flow ``598d992``). It is highest in the
-channel east of the weight banks, where each bank has 521 signal pins, and
-above the west half of the south row of row memories. Neither reaches
-overflow.
+the current layout (synthesis of ``ee59432``, flow ``47f1b9c``). It is
+highest in the channel east of the weight banks, where each bank has 521
+signal pins, and above the west half of the south row of row memories.
+Neither reaches overflow.
 
 .. image:: route_congestion.png
 
@@ -24,6 +24,7 @@ Placement          M2      M3       M4       M5       M6       M7       Total
 ``d0048c8``        42.5%   35.8%    29.5%    11.2%    20.3%    2.1%     24.7%
 ``a6cd0a1``        43.8%   37.1%    29.9%    12.2%    19.4%    3.0%     25.5%
 frozen             42.8%   36.3%    29.0%    11.6%    18.0%    2.8%     24.7%
+``47f1b9c``        42.9%   36.1%    29.7%    12.5%    16.9%    3.2%     25.2%
 =================  ======  =======  =======  =======  =======  =======  =======
 
 Repair at global-route parasitics took the ``a6cd0a1`` route from -34.1 to
@@ -50,8 +51,37 @@ global route       -9.2 ps    -31.8 ps    -13.0 ps   -156.5 ps   72,561
 after repair       -30.0 ps   -32.0 ps    -2.0 ps    -8.5 ps     72,817
 =================  =========  ==========  =========  ==========  ======
 
-Detailed route
+Current layout
 --------------
+
+The current layout comes from the synthesis that keeps every RTL register
+(``runs/synth_rtl.rst``) and a flow that repairs ahead of detailed routing
+what the ECO could not mend on the second layout. Placement gives each
+constant register input a tie cell of its own (378 TIELO, 6 TIEHI). The
+clock stage buffers every clock net that gives a register more than 45 ps of
+slew at SS in its estimate (8 nets). Global route repairs the input ports'
+hold with a 30 ps margin, taken by lowering their minimum input delay in the
+flow only, because on the second layout the scan inputs lost up to 25 ps of
+hold between global route and sign-off. M7 straps stand at 5.4 um for IR
+drop, and M7 carries 3.2% of the signal demand.
+
+=====================  ==========  ==========  =========  =========
+``47f1b9c``            SS setup    SS TNS      SS hold    FF hold
+=====================  ==========  ==========  =========  =========
+after the tree         11.8 ps     0           1.4 ps     -5.3 ps
+global route           -33.7 ps    -561.2 ps   -4.2 ps    -13.1 ps
+after repair           -2.0 ps     -2.0 ps     10.4 ps    0.3 ps
+detailed route         1.8 ps      0           7.9 ps     -4.0 ps
+=====================  ==========  ==========  =========  =========
+
+The detailed route ended with no marker after 87 minutes on eight threads
+(28.5 GB at its peak): 21,121 markers after iteration 0, then 2,457, 1,687,
+23, 3, 2, 2 and 0. It has 562 mm of wire and 790,220 vias, and
+``check_antennas`` finds nothing. The routed figures above come from the ECO
+stage's extraction; the ECO then mends the FF hold (``eco.rst``).
+
+Detailed route of the frozen placement
+--------------------------------------
 
 On the frozen placement the router ended iteration 0 with 20,811 markers
 after 23 minutes, most of them on M2, and iteration 1 with 2,575 after
@@ -78,9 +108,10 @@ The banks abut in the floorplan, which leaves the lowest pin of the upper
 bank no room for its access wire. A gap of whole M4 tracks between the banks
 would remove it, and this needs a new floorplan.
 
-With extracted parasitics the routed design has 84.3 ps of setup slack at SS
-and misses hold by 48.8 ps at SS and 33.1 ps at FF (TNS -1,276 and -5,825 ps),
-mostly on scan inputs::
+The flow then reported 84.3 ps of setup slack at SS and hold misses of
+48.8 ps at SS and 33.1 ps at FF (TNS -1,276 and -5,825 ps), mostly on scan
+inputs. That extraction counted no wire (``eco.rst``), and sign-off read
+-15.9 ps of setup on the same layout::
 
   u_register_port.irq_q$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)  202.17  169.04  -33.13 (VIOLATED)
 

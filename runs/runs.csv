@@ -29,3 +29,4 @@ route_3,ee59432,cts,11.8,0,-5.3,,,18332,,8 clock nets buffered for slew; SS late
 route_3,ee59432,global route,-2.0,-2.0,0.3,0,,18362,,25.2% usage (M7 3.2%); input ports repaired with 30 ps of hold margin; SS hold +10.4
 route_3,47f1b9c,detailed route,1.8,0,-4.0,,0,,,0 markers after 87 min (28.5 GB); 562 mm of wire and 790220 vias; 0 slew violations (route.rst)
 route_3,47f1b9c,eco,1.8,0,2.0,,0,,,71 cells swapped to a slower threshold flavour for hold; no wire changed (eco.rst)
+route_3,47f1b9c,eco (clock swaps),1.8,0,2.0,,0,,,14 clock cells of late gated port-register branches to the fastest flavour: worst port register 56.3 -> 37.8 ps from the mean at SS; then 71 hold swaps (eco.rst)

@@ -68,12 +68,6 @@ what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch between the cfg_clk head and the clk flops of scan chain 15"
 
-# Register port bits that no register holds
-[[allow]]
-what = "constant_output"
-names = ["reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[2*]", "reg_rdata[3*]"]
-reason = "no register has a bit above 16, and bits not listed read as 0"
-
 [[allow]]
 what = "unread_input"
 names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[2*]", "reg_wdata[3*]"]
