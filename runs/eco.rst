@@ -7,18 +7,25 @@ a cell alike, apart from the threshold implant, so no wire or pin moves and
 nothing is routed again. The script reads ``5_route.odb`` with the SPEF that
 the stage extracted in a session of its own, and then:
 
-1. Takes each hold miss, and each path within 2 ps of one, at FF and then at
+1. Finds the registers on port paths (an input port reaches the data pin,
+   or the register reaches an output port, through logic alone). Where one
+   is clocked more than 40 ps after the mean arrival at SS, the clock gate
+   above it and the buffers between them take the fastest flavour. Sign-off
+   allows 47 ps. Buffers above the gate are left alone, because they also
+   clock registers off the port paths.
+2. Takes each hold miss, and each path within 2 ps of one, at FF and then at
    SS, and swaps the cells of its path one by one to the next slower flavour,
    from the capturing end back to the launching register. A swap stays only
    if the path's hold slack grows and no setup path through the cell drops
    below 5 ps. The search repeats until a round swaps nothing.
-2. Takes each setup miss at SS and swaps its cells to the next faster
+3. Takes each setup miss at SS and swaps its cells to the next faster
    flavour, keeping a swap only if the setup slack grows and no hold path
    through the cell goes negative.
-3. Reads the SPEF again and reports the result. The stage then extracts
+4. Reads the SPEF again and reports the result. The stage then extracts
    ``5_2_eco.odb`` and times it in a fresh session.
 
-The clock network, the SRAMs and the capturing register are never swapped.
+Apart from step 1, the clock network, the SRAMs and the capturing register
+are never swapped.
 Timing paths are searched afresh after each swap, because the timer's slack
 property of an inner pin keeps its old required times once a cell has been
 replaced.
@@ -32,15 +39,25 @@ Third layout
 Stage                   SS setup    SS hold    FF hold    FF TNS    Slew, cap
 ======================  ==========  =========  =========  ========  ==========
 routed (``5_route``)    1.8 ps      7.9 ps     -4.0 ps    -26.6 ps  0, 0
-after the ECO           1.8 ps      13.4 ps    2.0 ps     0         0, 0
+after the ECO           1.8 ps      3.2 ps     2.0 ps     0         0, 0
 ======================  ==========  =========  =========  ========  ==========
 
-::
+The first whole ``signoff`` run of this layout (ECO without step 1) passed
+setup, hold, slew and IR drop, and failed only the port skew: the 64
+``u_weight_loader.data_q`` registers and ``last_q`` sat 53 to 56 ps after
+the mean of 407.8 ps at SS, and 48.6 ps at TT. Their gate,
+``u_weight_loader.u_beat_gate``, an ICGx1 in the R flavour, hangs on a
+heavily loaded leaf (66 ps for the leaf buffer and 68 ps for the gate at
+SS). Step 1 was added for that. It swapped 14 clock cells (the gate twice,
+from R to SL), and the ECO then reads::
 
+  eco: 293 port registers, worst 56.3 ps from the mean at SS, 69 more than 40 ps late
+  eco: 14 clock cells swapped 16 times, worst port register now 37.8 ps from the mean at SS
   eco: hold round 1, 71 cells swapped
   eco: hold round 2, 0 cells swapped
   eco: 0 cells swapped to a faster flavour for setup
-  timing: FF setup 247.8 ps (tns 0.0), hold 2.0 ps (tns 0.0)
+  timing: SS setup 1.8 ps (tns 0.0), hold 3.2 ps (tns 0.0)
+  timing: FF setup 246.1 ps (tns 0.0), hold 2.0 ps (tns 0.0)
 
 A first version of the script mended hold only to 0 ps in one round. It
 swapped 21 cells and left one endpoint at -0.04 ps
