@@ -69,9 +69,10 @@ named by their ``+test`` argument.
      - Vertical M7 straps join M6 and M8, with via cut pitches that meet the
        spacing rules.
      - ``check_power_grid`` at the floorplan: every shape of VDD and VSS
-       connected (``make floorplan``, commit ``598d992``). The whole sign-off
-       run on the second routed layout (flow ``ea68be3``) passes the grid
-       check and reads a static drop of 3.006% on VDD against 3%, still open
+       connected (``make floorplan``, commit ``598d992``). With M7 straps at
+       10.8 um the second routed layout read 3.006% on VDD at SS. At 5.4 um,
+       the whole sign-off run on the layout of commit ``ccabec6`` passes the
+       grid check and reads 0.73% on VDD and 0.64% on VSS
        (``runs/signoff.rst``).
    * - DR-7
      - With synchronous clears alone, the handshake outputs stay high for one
@@ -91,9 +92,9 @@ named by their ``+test`` argument.
      - serious
      - A channel of about 16 um east of the banks for the read and write
        registers and the bank multiplexer. Every pin side faces a channel.
-     - Global route of the frozen placement: no overflow, 24.7% usage. The
-       congestion map peaks in the channel east of the banks and stays below
-       overflow (``runs/route.rst``).
+     - Global route of the current layout (flow ``47f1b9c``): no overflow,
+       25.2% usage. The congestion map peaks in the channel east of the
+       banks and stays below overflow (``runs/route.rst``).
    * - DR-9
      - Every SRAM input needs 25 to 45 ps of hold at FF, about 4,500 buffers
        on 898 pins, which takes the whole buffer allowance.
@@ -102,7 +103,9 @@ named by their ``+test`` argument.
      - 65,183 cells at synthesis, 72,561 after the clock tree with 3,984
        hold cells, on the frozen placement (``runs/clock_tree.rst``). The
        kit's hold-buffer delay cells took the hold cells from 10,984 to
-       4,667 on an earlier placement.
+       4,667 on an earlier placement. The signed-off layout (commit
+       ``ccabec6``) has 66,778 cells at synthesis and 75,166 after the tree,
+       repair and ECO (``make targets``).
    * - DR-10
      - The 1.5:1 ratio was applied to the core, so the die with its margins
        is 1.486:1.

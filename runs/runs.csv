@@ -30,3 +30,5 @@ route_3,ee59432,global route,-2.0,-2.0,0.3,0,,18362,,25.2% usage (M7 3.2%); inpu
 route_3,47f1b9c,detailed route,1.8,0,-4.0,,0,,,0 markers after 87 min (28.5 GB); 562 mm of wire and 790220 vias; 0 slew violations (route.rst)
 route_3,47f1b9c,eco,1.8,0,2.0,,0,,,71 cells swapped to a slower threshold flavour for hold; no wire changed (eco.rst)
 route_3,47f1b9c,eco (clock swaps),1.8,0,2.0,,0,,,14 clock cells of late gated port-register branches to the fastest flavour: worst port register 56.3 -> 37.8 ps from the mean at SS; then 71 hold swaps (eco.rst)
+signoff_3,c1ec0bb,final,1.8,0,2.0,0,0,11635,,whole signoff run: FAIL on port skew (56.3 ps at SS) and a stale constant_output allowance; everything else passed (signoff.rst)
+signoff_4,ccabec6,final,1.8,0,2.0,0,0,11635,75166,whole signoff run with --record: SIGNOFF PASS, 28 passed; IR 0.73%; port skew 37.8 ps (signoff.rst)
