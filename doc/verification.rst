@@ -230,8 +230,14 @@ multiplier in ``exposure_merge``. It changes the result only when the gain is
 then random pixels with large, random and all-ones gains) changes 247 of its
 512 merged pixels under this mutant, and ``levels`` now catches it.
 
-Mutant 102 stays as an open item, because no sequence at the ports can show
-it. It inverts the condition under which the weight loader marks the
+The whole sign-off run on the layout of ``ccabec6`` (``runs/signoff.rst``)
+drew a different control set, in which the same mutant is number 107. It
+caught 30 of 30 general and 19 of 20 control mutants, and proved one more
+control mutant (94, a carry select in a lane's accumulator adder) equal to
+the design. The survivor there is 107.
+
+Mutant 102 (107 in that draw) stays as an open item, because no sequence at
+the ports can show it. It inverts the condition under which the weight loader marks the
 inactive bank as holding a complete set, so that the mark is set in every
 cycle that carries neither the first beat nor the completion of a set. The
 mark of the inactive bank reaches the ports only after a swap has made that

@@ -48,7 +48,7 @@ them.
 | SLVT share | at most 35% of cells | 4.0% | `make targets`, `ccabec6` |
 | Utilization at floorplan | 53% | 53.08% | `make check-floorplan`, `ee59432` |
 | Die aspect | 1.5:1, long edge north | 218.700 x 145.800 um, 1.5000:1 | `make check-floorplan`, `ee59432` |
-| Scan chains | 16, balanced within one flop | 16 chains of 853 or 854 flops | `make scan-shift`, `ee59432` |
+| Scan chains | 16, balanced within one flop | 16 chains of 853 or 854 flops, each shifted through | `make scan-shift`, `ccabec6` |
 | Slice registers after routing | within one row of site | 4,992 registers, all on their sites | `make targets`, `ccabec6` |
 | Clock tree, clk | no limit given | 481.9 ps mean insertion, 183.4 ps skew at SS | `make targets`, `ccabec6` |
 | Clock-pin slew and port skew | 60 ps at TT, 47.1 ps | 45.3 ps, 37.8 ps at SS | `signoff`, `ccabec6` |
