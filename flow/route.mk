@@ -8,7 +8,7 @@ SIGNOFF_OUT := build/signoff/full
 # Pictures are drawn without a display
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: clock route detail-route eco final gds views signoff picture
+.PHONY: clock route detail-route eco final gds views release-views signoff picture
 
 clock: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_1_grt.odb
@@ -116,6 +116,19 @@ $(FLOW_BUILD)/views/ajloun_hdr_FF.lib: $(FLOW_BUILD)/views.stamp
 	if [ $$status -ne 0 ]; then \
 	  tail -5 $$log; echo "readback: gds FAIL, exit $$status, see $$log"; rm -f $@; exit 1; \
 	fi
+
+# Release views for the parent
+# The LEF is copied unchanged because sign-off compares it byte for byte with the build. Liberty is compared
+# figure by figure, so each Liberty copy can name its target in a header comment.
+release-views: views/$(FLOW_DESIGN).lef views/$(FLOW_DESIGN)_SS.lib views/$(FLOW_DESIGN)_FF.lib
+
+views/%.lef: $(FLOW_BUILD)/views/$(FLOW_DESIGN)_FF.lib
+	@cp $(FLOW_BUILD)/views/$*.lef $@
+	@echo "release: $@"
+
+views/%.lib: $(FLOW_BUILD)/views/$(FLOW_DESIGN)_FF.lib
+	@{ echo "/* Written by make release-views */"; cat $(FLOW_BUILD)/views/$*.lib; } > $@
+	@echo "release: $@"
 
 # Full build, sign-off and the project's own checks
 # Sign-off runs in the background while the checks run, and the target fails if either fails.

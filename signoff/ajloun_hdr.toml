@@ -72,3 +72,16 @@ reason = "lockup latch between the cfg_clk head and the clk flops of scan chain 
 what = "unread_input"
 names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[2*]", "reg_wdata[3*]"]
 reason = "no register has a writable bit above 11, and bits not listed ignore writes"
+
+# Committed hand-off views
+[[rebuilt]]
+committed = "views/ajloun_hdr.lef"
+built = "build/ajloun_hdr/views/ajloun_hdr.lef"
+
+[[rebuilt]]
+committed = "views/ajloun_hdr_SS.lib"
+built = "build/ajloun_hdr/views/ajloun_hdr_SS.lib"
+
+[[rebuilt]]
+committed = "views/ajloun_hdr_FF.lib"
+built = "build/ajloun_hdr/views/ajloun_hdr_FF.lib"
