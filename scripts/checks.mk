@@ -25,3 +25,19 @@ targets:
 	  echo "CHECK targets FAIL: openroad exit $$status, see $(TARGETS_DIR)/targets.log"; \
 	fi; \
 	exit $$status
+
+# Slack by path class on a routed layout
+# PATH_DB and PATH_SPEF choose another database and its parasitics. By default the script reads the final
+# layout with the extraction of the sign-off run.
+PATH_CLASSES_DIR ?= build/checks/path_classes
+
+.PHONY: path-classes
+
+path-classes:
+	@mkdir -p $(PATH_CLASSES_DIR)
+	@timeout 1800 openroad -exit -no_init -threads 4 scripts/path_classes.tcl 2>&1 | tee $(PATH_CLASSES_DIR)/path_classes.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] && ! tail -1 $(PATH_CLASSES_DIR)/path_classes.log | grep -q '^CHECK path_classes FAIL'; then \
+	  echo "CHECK path_classes FAIL: openroad exit $$status, see $(PATH_CLASSES_DIR)/path_classes.log"; \
+	fi; \
+	exit $$status

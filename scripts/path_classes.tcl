@@ -1,0 +1,285 @@
+# Slack by path class
+
+set root_dir [file dirname [file dirname [file normalize [info script]]]]
+source $root_dir/flow/setup.tcl
+set setup_count 50
+set hold_count 50
+set sram_count 20
+
+proc fail {reason} {
+  puts "CHECK path_classes FAIL: $reason"
+  exit 1
+}
+
+proc picoseconds {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+# Choose the database and its parasitics
+# Sign-off extracts the final layout into one file per corner. A SPEF named in PATH_SPEF serves both
+# corners, unless PATH_SPEF_FF names another one for FF.
+set design_db [expr {[info exists ::env(PATH_DB)] ? [file normalize $::env(PATH_DB)] : "$build_dir/6_final.odb"}]
+set signoff_spef_dir [file dirname $build_dir]/signoff/full/parasitics
+if {[info exists ::env(PATH_SPEF)]} {
+  set spef(SS) [file normalize $::env(PATH_SPEF)]
+  set spef(FF) [expr {[info exists ::env(PATH_SPEF_FF)] ? [file normalize $::env(PATH_SPEF_FF)] : $spef(SS)}]
+} else {
+  set spef(SS) $signoff_spef_dir/SS.spef
+  set spef(FF) $signoff_spef_dir/FF.spef
+}
+foreach path [concat [list $design_db $spef(SS) $spef(FF)] $liberty(SS) $liberty(FF) $macro_liberty] {
+  if {![file exists $path]} {
+    fail "missing $path"
+  }
+}
+foreach corner $corners {
+  if {[file mtime $spef($corner)] < [file mtime $design_db]} {
+    fail "$spef($corner) is older than $design_db"
+  }
+}
+
+# Read the layout at both corners
+puts "path_classes: reading $design_db"
+set_thread_count $thread_count
+read_db $design_db
+source $flow_dir/corners.tcl
+
+# Read the parasitics ahead of the constraints
+# The SDC takes the register nearest the mean clock arrival as the reference of the port budgets, and
+# without wires it would pick another one.
+foreach corner $corners {
+  puts "path_classes: $corner parasitics from $spef($corner)"
+  if {[catch {read_spef -corner $corner $spef($corner)} message]} {
+    fail "cannot read $spef($corner): $message"
+  }
+}
+if {[catch {read_constraints path_classes 1} message]} {
+  fail $message
+}
+
+# Check the parasitic annotation
+# The unread register port inputs have no load and no parasitics. A cell pin without them means that the
+# SPEF does not belong to the database.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "cannot read report_parasitic_annotation"
+}
+set bare_pins [regexp -all -inline -line {^\s+\S+/\S+\s*$} $annotation]
+if {[llength $bare_pins]} {
+  fail "[llength $bare_pins] drivers without parasitics, first [string trim [lindex $bare_pins 0]]"
+}
+puts "path_classes: parasitics read, $unannotated unloaded ports without any"
+
+# Find the SRAMs
+set sram_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_names [$inst getName]
+  }
+}
+if {![llength $sram_names]} {
+  fail "no SRAM in $design_db"
+}
+set srams [get_cells $sram_names]
+puts "path_classes: [llength $sram_names] SRAMs"
+
+# Collect path ends with their figures
+# Each search frees the path ends of the one before, so everything is copied out at once.
+proc collect {side corner count args} {
+  set found {}
+  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count $count -endpoint_path_count 1 \
+              -sort_by_slack {*}$args]
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack]} {
+      fail "unparsed slack $slack at [get_full_name [get_property $end endpoint]]"
+    }
+    set clock [get_property $end startpoint_clock]
+    lappend found [dict create \
+      start [get_property $end startpoint] \
+      end [get_property $end endpoint] \
+      slack $slack \
+      arrival [picoseconds [$end data_arrival_time]] \
+      capture [picoseconds [$end target_clk_delay]] \
+      gating [$end is_gated_clock] \
+      clock [expr {$clock eq "NULL" ? "" : [get_full_name $clock]}]]
+  }
+  return $found
+}
+
+# Keep the worst path of each endpoint, up to a count
+proc worst {paths count} {
+  set kept {}
+  set seen {}
+  set ranked [lsort -real -index 0 [lmap path $paths { list [dict get $path slack] $path }]]
+  foreach entry $ranked {
+    set path [lindex $entry 1]
+    set name [get_full_name [dict get $path end]]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    lappend kept $path
+  }
+  return [lrange $kept 0 [expr {$count - 1}]]
+}
+
+proc master_of {pin} {
+  return [[sta::sta_to_db_inst [$pin instance]] getMaster]
+}
+
+# Sort a path into its class
+# The first rule that matches wins, in this order.
+proc classify {path} {
+  set start [dict get $path start]
+  set end [dict get $path end]
+  set start_port [$start is_top_level_port]
+  set end_port [$end is_top_level_port]
+  set end_name [get_full_name $end]
+  if {[dict get $path gating] || (!$end_port && [string match ICG* [[master_of $end] getName]])} {
+    return "clock-gate enable"
+  }
+  if {!$end_port && [[master_of $end] isBlock]} {
+    return "into SRAM"
+  }
+  if {!$start_port && [[master_of $start] isBlock]} {
+    return "out of SRAM"
+  }
+  if {!$end_port && [string match SDF* [[master_of $end] getName]] && [string match */SI $end_name]} {
+    return "scan input"
+  }
+  if {$start_port || $end_port} {
+    return port
+  }
+  return "register to register"
+}
+set classes {"clock-gate enable" "into SRAM" "out of SRAM" "scan input" port "register to register"}
+
+# Find the launch clock arrival from its edge
+# A register or SRAM launches at its clock pin. An input port launches at the register that its input
+# delay refers to, which the SDC chose by mean clock arrival.
+proc launch_clock {path side corner} {
+  set start [dict get $path start]
+  set clock [dict get $path clock]
+  if {$clock eq ""} {
+    return ""
+  }
+  if {[$start is_top_level_port]} {
+    set chosen [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $chosen] != 1} {
+      fail "no single reference pin for the input delays of $clock"
+    }
+    set clock_pin $::clock_arrival::chosen([lindex $chosen 0])
+  } else {
+    set clock_pin ""
+    set edges [[lindex [$start vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+        set clock_pin [[$edge from] pin]
+      }
+    }
+    $edges finish
+    if {$clock_pin eq ""} {
+      fail "no clock pin behind [get_full_name $start]"
+    }
+  }
+  set vertex [lindex [$clock_pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  set times [::clock_arrival::edges $vertex $edge $side]
+  if {![dict exists $times [list $clock $corner $edge]]} {
+    fail "no $corner $clock arrival at [get_full_name $clock_pin]"
+  }
+  return [picoseconds [dict get $times [list $clock $corner $edge]]]
+}
+
+# Report one set of paths by class
+proc report_set {title paths side corner} {
+  global classes
+  if {![llength $paths]} {
+    fail "no paths for $title"
+  }
+  set first [dict get [lindex $paths 0] slack]
+  set last [dict get [lindex $paths end] slack]
+  puts [format "path_classes: %s, %d paths, slack %.1f to %.1f ps" $title [llength $paths] $first $last]
+  set counts {}
+  set worst_path {}
+  set skews {}
+  foreach path $paths {
+    set class [classify $path]
+    set launch [launch_clock $path $side $corner]
+    dict incr counts $class
+    if {![dict exists $worst_path $class]} {
+      dict set worst_path $class [dict replace $path launch $launch]
+    }
+    if {$launch ne ""} {
+      lappend skews [expr {[dict get $path capture] - $launch}]
+    }
+  }
+  puts [format "path_classes:   %-22s %5s %10s" class paths "worst (ps)"]
+  foreach class $classes {
+    if {[dict exists $counts $class]} {
+      puts [format "path_classes:   %-22s %5d %10.1f" $class [dict get $counts $class] \
+        [dict get $worst_path $class slack]]
+    } else {
+      puts [format "path_classes:   %-22s %5d %10s" $class 0 -]
+    }
+  }
+  foreach class $classes {
+    if {![dict exists $worst_path $class]} {
+      continue
+    }
+    set path [dict get $worst_path $class]
+    set launch [dict get $path launch]
+    if {$launch eq ""} {
+      set launch_text "unclocked launch"
+      set data [dict get $path arrival]
+    } else {
+      set launch_text [format "launch clock %.1f ps" $launch]
+      set data [expr {[dict get $path arrival] - $launch}]
+    }
+    puts [format "path_classes:   worst %s: %s to %s, slack %.1f ps, %s, capture clock %.1f ps, data %.1f ps" \
+      $class [get_full_name [dict get $path start]] [get_full_name [dict get $path end]] [dict get $path slack] \
+      $launch_text [dict get $path capture] $data]
+  }
+  if {[llength $skews]} {
+    puts [format "path_classes:   capture minus launch clock over %d clocked paths: mean %.1f ps, %.1f to %.1f ps" \
+      [llength $skews] [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}] \
+      [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
+  }
+}
+
+# Search the worst setup and hold paths
+puts "path_classes: searching"
+set setup_paths [worst [collect max SS $setup_count] $setup_count]
+set hold_paths [worst [collect min FF $hold_count] $hold_count]
+
+# Search the SRAM paths each way
+set setup_out [collect max SS $sram_count -from $srams]
+set setup_in [collect max SS $sram_count -to $srams]
+set sram_setup [worst [concat $setup_out $setup_in] $sram_count]
+set hold_out [collect min FF $sram_count -from $srams]
+set hold_in [collect min FF $sram_count -to $srams]
+set sram_hold [worst [concat $hold_out $hold_in] $sram_count]
+
+# Print the worst slack each way through the SRAMs
+proc report_directions {out_paths in_paths} {
+  if {![llength $out_paths] || ![llength $in_paths]} {
+    fail "no paths out of or into the SRAMs"
+  }
+  puts [format "path_classes:   worst path out of an SRAM %.1f ps, into an SRAM %.1f ps" \
+    [dict get [lindex [worst $out_paths 1] 0] slack] [dict get [lindex [worst $in_paths 1] 0] slack]]
+}
+
+# Report by class
+report_set "setup at SS, worst $setup_count endpoints" $setup_paths max SS
+report_set "hold at FF, worst $hold_count endpoints" $hold_paths min FF
+report_set "SRAM setup at SS, worst $sram_count endpoints" $sram_setup max SS
+report_directions $setup_out $setup_in
+report_set "SRAM hold at FF, worst $sram_count endpoints" $sram_hold min FF
+report_directions $hold_out $hold_in
+
+puts [format "CHECK path_classes DONE: %d setup, %d hold, %d SRAM setup and %d SRAM hold paths of %s" \
+  [llength $setup_paths] [llength $hold_paths] [llength $sram_setup] [llength $sram_hold] $design_db]
