@@ -258,6 +258,157 @@ same reasoning makes the inactive bank's mark redundant with the pending
 flag wherever it is read, so the survivor marks redundant logic rather than
 a missing test.
 
+Other draws
+^^^^^^^^^^^
+
+The default draw is one sample of the RTL, and you can draw another with
+``--seed N``. The mutant check was run alone for seeds 11 to 15 on the frozen
+RTL of commit ``faed8b6``, with the testbench unchanged, one seed at a time:
+
+.. code-block:: text
+
+   signoff run signoff/ajloun_hdr.toml --only mutants --seed N -j 3 -v --out DIR
+
+The ``mutants`` check passed both bars in every run, and each run ended in
+``SIGNOFF PARTIAL`` because ``--only`` leaves the other checks out. A run took
+4.5 to 5.5 minutes. Mutant numbers belong to each draw, so 97 and 101 name
+different mutants in different seeds. These draws exercised the RTL with the
+testbench only. The DRC sampling of the layout under the same seeds is not
+part of them and is recorded separately.
+
+====  ============  ============  ==================  ===================
+Seed  General draw  Control draw  Replaced (proved,   Survivors
+                                  set aside)
+====  ============  ============  ==================  ===================
+11    28 of 30      19 of 20      5, 4                20, 22, 97
+12    30 of 30      18 of 20      1, 1                105, 108
+13    26 of 30      19 of 20      2, 1                0, 26, 27, 29, 97
+14    29 of 30      17 of 20      3, 3                9, 93, 95, 101
+15    28 of 30      18 of 20      1, 0                13, 14, 97, 101
+====  ============  ============  ==================  ===================
+
+The general figures are 86.7 to 100% against a bar of 85%, and the control
+figures 85 to 95% against 70%. Every survivor was read against the RTL and the
+testbench, and the table below says what would catch it.
+
+======  ======================================  ============================================  =============
+Mutant  Change                                  What would catch it                           Kind
+======  ======================================  ============================================  =============
+11/20   ``command_write_q`` stuck at 1 at       Nothing at the ports                          Equivalence
+        ``we_in`` of ``u_raw_rows1``                                                          argument
+11/22   ``~busy_q`` stuck at 1 in ``capture``   An ``IRQ_STATUS`` clear swept against a       Missing test
+                                                single event so that the event lands in the
+                                                three ``clk`` cycles after the clear
+11/97   Lost reset of                           Nothing at the ports                          Equivalence
+        ``u_weight_loader.load_delay_q``                                                      argument
+12/105  ``reset`` stuck at 0 in                 Both resets during a write, then a read of    Missing test
+        ``handshake_clear``                     the register
+12/108  Bit 9 of ``input_row_q`` inverted on    A frame of odd width and odd height (for      Missing test
+        every counted quad                      example 5 by 3) with the next frame queued
+                                                behind it
+13/0    ``g_collect[1].hits[0]`` stuck at 0 in  Nothing at the ports                          Equivalence
+        ``|hits``                                                                             argument
+13/26   Sign bit of the select index in         Nothing in Verilator                          Equivalence
+        ``centre[12*pixel +: 12]`` inverted                                                   in simulation
+13/27   ``|result_q[6:0]`` stuck at 0 in the    Layer-3 taps below -128 on pipe 3 (taps 2,    Missing test
+        clamp of pipe 3                         6, 10, 14 and 17) with a rounded magnitude
+                                                of 129 to 255
+13/29   ``a[5]`` stuck at 0 in a carry-select   Entries on pipe 0 with a shift of 1 to 5 and  Missing test
+        block of pipe 0's magnitude adder       values that vary without saturating
+13/97   ``frame_count_q[9]`` stuck at 0         512 frames after a core reset                 Long counter
+14/9    Bit 41 of the zero row in ``column_q``  Nothing at the ports                          Equivalence
+        set                                                                                   argument
+14/93   ``layer3_in_frame_q`` held at 1         Nothing at the ports                          Equivalence
+        between slot ends                                                                     argument
+14/95   ``raw_column_valid`` stuck at 1 out of  Nothing at the ports                          Equivalence
+        reset                                                                                 argument
+14/101  ``frame_count_q[9]`` stuck at 0 at the  513 frames after a core reset                 Long counter
+        incrementer input
+15/13   ``u_feature_window.write_q`` stuck at   Nothing at the ports                          Equivalence
+        1, at both feature-row macros                                                         argument
+15/14   The same at ``we_in`` of                Nothing at the ports                          Equivalence
+        ``u_feature_rows1`` alone                                                             argument
+15/97   ``wgt_tready`` stuck at 1 in            The first beat of a new set swept over the    Missing test
+        ``loader_wgt_tready & ~core_reset_q``   cycles after a frame start that swaps in a
+                                                pending set
+15/101  ``~req_pin_q`` stuck at 1 in            A master that holds ``reg_req`` for some      Missing test
+        ``release_ack``                         ``cfg_clk`` cycles after ``reg_ack``
+======  ======================================  ============================================  =============
+
+Seven survivors need a test that the testbench does not have. Three are in
+the register port. Mutant 11/22 repeats every access three ``clk`` cycles
+after the first. Only a W1C clear or a ``COMMIT`` write can show that, and only
+when an event or a frame start falls between the two. In the ``registers``
+run the discards go on around the clear, so the bit is set again after either
+clear. Mutant 12/105 keeps an access that ``cfg_rst_n`` abandoned pending
+through a core reset, so that its write lands after the reset. This needs both
+resets within a few core cycles. The specification describes each reset
+alone, so it must state the result of the two together before such a test can
+be written. Mutant 15/101 lowers ``reg_ack`` one ``cfg_clk`` cycle after
+raising it. The testbench's master lowers ``reg_req`` on the first falling
+edge after ``reg_ack``, so the early fall never meets a high request.
+
+Mutant 12/108 makes ``input_row_q`` carry the parity of the counted quads in
+bit 9. At the last column of a row that parity is even when the width is even.
+Every case has an even width, so the input still closes after the last quad
+of each frame. Mutant 15/97 shows ``wgt_tready`` high in the one cycle after a
+bank swap, so that a beat offered then is counted by the source and dropped by
+the loader. No run offers a beat in that cycle, because the ``weight_rules``
+sweep moves the last beat of a set and not the first beat of the next.
+
+Mutants 13/27 and 13/29 need requantizer values that no case has. By the
+reference model, no layer-3 tap in any case falls below -128, so the negative
+clamp is never reached. Mutant 13/29 lowers pipe 0's magnitude by 32 when bit
+5 of one operand and the carry into bit 4 are both 1, which shows mainly at a
+small shift. The cases give pipe 0 shifts of 11 to 20, apart from three taps
+of ``noise`` at a shift of 1 that keep one value each over the frame. A model
+of the adder, run outside the repository, changes about 4.5% of the results
+for varying values at a multiplier of 1 and a shift of 1.
+
+Mutants 13/97 and 14/101 sit in ``FRAME_COUNT`` bit 9, which is first set by
+frame 512, and 14/101 shows only from frame 513. The runs read ``FRAME_COUNT``
+up to 5.
+
+The remaining nine cannot change any port sequence. What follows are
+arguments, not formal proofs, and the three on the SRAMs (11/20, 15/13 and
+15/14) rest on the SRAM model returning the old word during a write.
+
+* 11/20, 15/13 and 15/14. A row memory is read and, two cycles later,
+  written at the same address, and the address and the data to be written
+  hold until the next slot. With the mutant the read edge also writes (15/13
+  writes at every edge), but the model returns the old word, so the data taken
+  at the read is unchanged. The last write before the address moves stores
+  what the design's own write stores. A different word stays only where the
+  design writes nothing (a feature row outside the frame, or a core reset
+  between the read and the write), and that word is read next only as a row
+  outside the frame, which the edge rules replace with a row inside it.
+* 11/97. After a core reset the mutant finishes up to two parameter loads that
+  the reset cut off. The parameter registers are read only during a frame, and
+  every frame start copies all nine words again before its first slot.
+* 13/0. Taps 3 to 6 come from the four pipes in the same cycle, because all
+  four groups issue step 12 under the same condition and the pipes have equal
+  depth. The OR of the four hits therefore equals each of them.
+* 13/26. Yosys builds the select with a signed 7-bit index, and the mutant
+  inverts its sign bit. Verilator keeps only the index bits that address 48
+  bits, so the simulated select is unchanged. A Verilator probe of the mutated
+  expression, run outside the repository with the check's options, returned
+  the same pixel with the bit set and clear.
+* 14/9. Slots below the frame put a row of zeros into the raw column, and the
+  mutant sets one bit of it. That row, in the column and in the raw row
+  memories, is used only as a neighbour below the last row or above the next
+  frame's first row, where layer 1 and kernel apply take a row inside the
+  frame instead.
+* 14/93. With the mutant, layer 3 runs and the taps are loaded in every slot.
+  In the middle of a frame the design does that anyway, so each output quad
+  reads the taps loaded in the slot before it, and those are its own. The extra
+  loads fall in slots whose collected centre lies outside the frame, and no
+  output quad follows them.
+* 14/95. With the mutant, the layer-1 window shifts at every window update,
+  not only after a column read. Only the last slots of a frame read no column,
+  and their layer-1 centres lie below the frame, so layer 1 does not run. The
+  next frame's first centre inside the frame runs after at least four of its
+  own columns have been shifted through the three-column window.
+
 Gate-level simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -275,4 +426,7 @@ testbench's time budget, ``FRAME_COUNT`` is not taken through its wrap at
 65,536 frames, and frame heights above 16 rows and widths between 32 and 256
 other than the workload's are not run. Every run keeps ``cfg_clk`` at the
 specified 4 ns, so a configuration clock faster than the core clock is not
-exercised.
+exercised. Every case has an even frame width. The ``levels`` and ``noise``
+cases are meant to reach both limits of every layer, but by the reference
+model no layer-3 tap of the requantizer's fourth pipe falls below -128 in any
+case, so the negative limit of that pipe is not reached.
