@@ -6,6 +6,7 @@ read_db $build_dir/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $flow_dir/corners.tcl
+source $flow_dir/chains.tcl
 read_constraints clock 0
 
 # Move each clock gate to its registers
@@ -57,6 +58,22 @@ set buffer BUFx12_ASAP7_75t_$primary_suffix
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# Take out the tree builder's latency buffers
+# The builder delays the free-running tree and the early clock gates to the latest gated branch: 105 BUFx12 on
+# clk, eight of them in series ahead of the free-running registers, which put the mean insertion at 423 ps at
+# SS. Without them the gated registers lie between 300 and 420 ps, and the branches are balanced below to a
+# lower target. The two buffers on cfg_clk stay.
+set latency_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_*_clk [$inst getName]] && ![string match *_cfg_clk [$inst getName]]} {
+    lappend latency_buffers [$inst getName]
+  }
+}
+if {[llength $latency_buffers]} {
+  remove_buffers {*}$latency_buffers
+}
+puts "clock: [llength $latency_buffers] latency buffers removed from clk"
+
 # Drive the core tree from a buffer at the pin
 # Without it the port's own driver (BUFx2 in the SDC) drives the wire to the tree's root, 60 ps with a
 # 133 ps slew at SS. The buffer and its net get different base names, because insert_buffer can give both
@@ -70,53 +87,10 @@ detailed_placement
 estimate_parasitics -placement
 read_constraints clock 1
 
-# Hang each SRAM on the register tree, 100 ps ahead of the registers at SS
-# The SRAM's hold of 50 ps is then covered by the clock-to-output of the registers that launch into it, while
-# its reads (218 ps from the clock) gain the same 100 ps. Nets below a clock gate are left out, because the
-# SRAMs take the free-running clock. Only a driver within 50 um of the pin is taken, so that the last wire
-# stays short.
-lassign [::clock_arrival::measure clk] name pins means
-set target [expr {[dict get $means SS] - 100e-12}]
-set free_nets [list [$block findNet clk]]
-for {set index 0} {$index < [llength $free_nets]} {incr index} {
-  foreach iterm [[lindex $free_nets $index] getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend free_nets [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
-}
-set reach [expr {50 * $dbu}]
-foreach iterm $sram_pins {
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach net [lrange $free_nets 1 end] {
-    set driver [$net getFirstOutput]
-    lassign [[$driver getInst] getLocation] x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
-      continue
-    }
-    set pin [get_pins [[$driver getInst] getName]/Y]
-    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk SS]
-    if {$best eq "" || abs($arrival - $target) < $best_error} {
-      set best $net
-      set best_error [expr {abs($arrival - $target)}]
-      set best_arrival $arrival
-    }
-  }
-  if {$best eq ""} {
-    error "clock: no free clock net within 50 um of [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-  puts [format "clock: %s on %s, driven at %.1f ps at SS" [[$iterm getInst] getName] [$best getName] [expr {$best_arrival * 1e12}]]
-}
-
 # Buffer clock nets with slow register clock pins
 # Sign-off allows 60 ps at a register's clock pin at TT. On the routed layout, gated branches whose registers
 # lie apart reached 74 ps there (about 80 ps at SS), while this estimate read them about 25 ps lower. Each
-# clock net that gives a register more than 45 ps at SS here gets a buffer at the centre of its loads. The
-# SRAMs' clock pins keep the drivers chosen above.
+# clock net that gives a register more than 45 ps at SS here gets a buffer at the centre of its loads.
 estimate_parasitics -placement
 set slow_nets {}
 foreach pin [sta::all_registers -clock_pins] {
@@ -171,40 +145,182 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
-# Delay the early gated branches
-# The tree builder balances the gated branches only coarsely, and their registers see the clock up to 60 ps
-# before the free-running ones at SS. That costs hold buffers on every scan and data path between branches.
-# A branch more than 15 ps ahead of the free-running registers gets a buffer in front of its gate, one a round.
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
+# Balance the branches
+# Registers are grouped by the clock gate above them, and the free-running registers form one more group
+# under the register tree's first buffer. The target is the median register's branch at SS. A branch more
+# than 12 ps early gets a BUFx2 in front of its gate, and one more than 12 ps late has its gate and the
+# buffers below it moved one flavour faster, once a round.
+set free_root [$block findInst clkbuf_regs_0_clk]
+if {$free_root eq "NULL"} {
+  error "clock: no register tree root clkbuf_regs_0_clk"
+}
+proc branch_means {gate_of free_root} {
   lassign [::clock_arrival::measure clk] name pins means
-  set free_times {}
   set branch_times {}
   dict for {pin corners} $pins {
-    set time [dict get $corners SS]
     set name [get_full_name $pin]
-    if {[dict exists $gate_of $name]} {
-      dict lappend branch_times [dict get $gate_of $name] $time
-    } else {
-      lappend free_times $time
-    }
+    set gate [expr {[dict exists $gate_of $name] ? [dict get $gate_of $name] : $free_root}]
+    dict lappend branch_times $gate [dict get $corners SS]
   }
-  set target [expr {[tcl::mathop::+ {*}$free_times] / [llength $free_times]}]
-  set delayed 0
+  set result {}
   dict for {gate times} $branch_times {
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$target - $mean > 15e-12} {
-      lassign [$gate getLocation] x y
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_suffix -load_pins [get_pins [$gate getName]/CLK] \
-        -buffer_name gate_delay_buffer -net_name gate_delay_clock -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      incr delayed
+    dict set result $gate [list [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  return $result
+}
+proc branch_cells {gate} {
+  set cells [list $gate]
+  for {set index 0} {$index < [llength $cells]} {incr index} {
+    set inst [lindex $cells $index]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+          lappend cells [$load getInst]
+        }
+      }
     }
   }
-  puts [format "clock: round %d, free-running registers at %.1f ps, %d gated branches delayed" $round [expr {$target * 1e12}] $delayed]
-  if {!$delayed} {
+  return $cells
+}
+estimate_parasitics -placement
+set branches [branch_means $gate_of $free_root]
+set ordered {}
+dict for {gate figures} $branches {
+  lappend ordered [list [lindex $figures 1] [lindex $figures 0]]
+}
+set half [expr {[llength [dict keys $gate_of]] / 2.0}]
+set count 0
+foreach item [lsort -real -index 0 $ordered] {
+  incr count [lindex $item 1]
+  if {$count >= $half} {
+    set target [lindex $item 0]
     break
   }
 }
+puts [format "clock: branch target %.1f ps at SS" [expr {$target * 1e12}]]
+for {set round 1} {$round <= 8} {incr round} {
+  set delayed 0
+  set hastened 0
+  dict for {gate figures} [branch_means $gate_of $free_root] {
+    set mean [lindex $figures 1]
+    if {$target - $mean > 12e-12} {
+      lassign [$gate getLocation] x y
+      set pin [expr {$gate eq $free_root ? "A" : "CLK"}]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_suffix -load_pins [get_pins [$gate getName]/$pin] \
+        -buffer_name branch_delay_buffer -net_name branch_delay_clock \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr delayed
+    } elseif {$mean - $target > 12e-12 && $gate ne $free_root} {
+      set swapped 0
+      foreach inst [branch_cells $gate] {
+        set master [[$inst getMaster] getName]
+        foreach {slow fast} {_R _L _L _SL} {
+          if {[string match *$slow $master]} {
+            set faster [string range $master 0 end-[string length $slow]]$fast
+            if {[get_lib_cells -quiet */$faster] ne ""} {
+              replace_cell [$inst getName] $faster
+              incr swapped
+            }
+            break
+          }
+        }
+      }
+      if {$swapped} {
+        incr hastened
+      }
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "clock: round %d, %d branches delayed, %d hastened" $round $delayed $hastened]
+  if {!$delayed && !$hastened} {
+    break
+  }
+}
+report_clock_tree clock_balanced
+
+# Hang each SRAM on the register tree, 150 ps ahead of the registers at SS
+# Hold into an SRAM is the tight side of its paths: release 1.0, with the SRAMs 43 to 88 ps ahead, ended at
+# 4.4 ps of hold into them at FF and 116 ps out of them, with 216 ps of setup into them. A lead of 150 ps at
+# SS (about 90 ps at FF) covers the SRAM's hold of 55 ps (with the SDC's derate) and the 25 ps target without
+# hold cells, and the setup into the SRAM keeps about 130 ps. Nets below a clock gate are left out, because
+# the SRAMs take the free-running clock. Only a tree buffer within 50 um of the pin is taken, and each SRAM
+# gets a buffer of its own beside the pin (about 25 ps at SS), because its 25 fF clock pin on a shared tree
+# net made the registers below that net up to 40 ps late.
+set sram_lead 150e-12
+set sram_buffer_delay 25e-12
+lassign [::clock_arrival::measure clk] name pins means
+set target [expr {[dict get $means SS] - $sram_lead - $sram_buffer_delay}]
+set free_nets [list [$block findNet clk]]
+for {set index 0} {$index < [llength $free_nets]} {incr index} {
+  foreach iterm [[lindex $free_nets $index] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend free_nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+set reach [expr {50 * $dbu}]
+foreach iterm $sram_pins {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach net [lrange $free_nets 1 end] {
+    set driver [$net getFirstOutput]
+    if {[[[$driver getInst] getMaster] getName] ne $buffer} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      continue
+    }
+    set pin [get_pins [[$driver getInst] getName]/Y]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk SS]
+    if {$best eq "" || abs($arrival - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $target)}]
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no free clock net within 50 um of [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "clock: %s on %s, driven at %.1f ps at SS" [[$iterm getInst] getName] [$best getName] [expr {$best_arrival * 1e12}]]
+}
+
+# Give each SRAM its own clock buffer beside the pin
+estimate_parasitics -placement
+foreach iterm $sram_pins {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {double([$macro_box xMin]) / $dbu - 3.0}]
+  } else {
+    set buffer_x [expr {double([$macro_box xMax]) / $dbu + 1.0}]
+  }
+  insert_buffer -buffer_cell $buffer -load_pins [get_pins [[$iterm getInst] getName]/clk] \
+    -buffer_name sram_clock_buffer -net_name sram_clock -location [list $buffer_x [expr {double($pin_y) / $dbu}]]
+}
+
+# Reorder the scan chains by clock arrival
+# Scan inputs were 35 of the 50 worst hold paths of release 1.0 and took most of its hold cells.
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name pins means
+set latency {}
+dict for {pin corners} $pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set latency [$inst getName] [dict get $corners SS]
+  }
+}
+set reconnected [reorder_chains $block $latency 32]
+puts "clock: $reconnected scan inputs reconnected in clock order"
+
 detailed_placement
 write_db $build_dir/4_1_tree.odb
 

@@ -1,7 +1,7 @@
 # Detailed route
 
 source [file join [file dirname [info script]] setup.tcl]
-set_thread_count 8
+set_thread_count 12
 read_db $build_dir/5_1_grt.odb
 set block [ord::get_db_block]
 source $flow_dir/corners.tcl

@@ -54,12 +54,41 @@ proc path_slack {option pin side} {
   }
   return $worst
 }
-proc cell_slack {inst side} {
+
+# Paths that start or end at an SRAM
+proc is_sram_pin {pin} {
+  if {[$pin is_top_level_port]} {
+    return 0
+  }
+  return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+}
+
+# Slack targets
+# Release targets after the ECO: setup 20 ps at SS, hold 10 ps at FF, and 25 ps of hold on paths that start
+# or end at an SRAM, whose views are typical only. Neither repair may take the other side below its target.
+set setup_target 20.0
+set hold_target 10.0
+set sram_hold_target 25.0
+proc hold_target_of {sram} {
+  return [expr {$sram ? $::sram_hold_target : $::hold_target}]
+}
+
+# Worst margin in ps of the paths through a cell against their own targets
+proc cell_margin {inst side} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {min($worst, [path_slack -through $pin $side])}]
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach path_end [find_timing_paths -through $pin -path_delay $side -group_path_count 8 -endpoint_path_count 1] {
+      set pins [[$path_end path] pins]
+      if {$side eq "max"} {
+        set target $::setup_target
+      } else {
+        set target [hold_target_of [expr {[is_sram_pin [lindex $pins 0]] || [is_sram_pin [lindex $pins end]]}]]
+      }
+      set worst [expr {min($worst, [$path_end slack] * 1e12 - $target)}]
     }
   }
   return $worst
@@ -70,7 +99,7 @@ proc cell_slack {inst side} {
 # capturing register, the clock network and the SRAMs are left out.
 proc failing_paths {side corner target} {
   set found {}
-  foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 500 \
+  foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 3000 \
       -endpoint_path_count 1 -slack_max $target] {
     set pins [[$path_end path] pins]
     set cells {}
@@ -90,7 +119,8 @@ proc failing_paths {side corner target} {
         break
       }
     }
-    lappend found [list [get_full_name [lindex $pins 0]] $cells]
+    set sram [expr {[is_sram_pin [lindex $pins 0]] || [is_sram_pin [lindex $pins end]]}]
+    lappend found [list [get_full_name [lindex $pins 0]] $cells $sram]
   }
   return $found
 }
@@ -224,7 +254,7 @@ puts [format "eco: %d clock cells swapped %d times, worst port register now %.1f
 # Keep every pin 10% under the slew limit
 # Global route under-reads the slew of some long wires: on one layout a BUFx2 drove 32.5 fF to an apply-window
 # register at 293 ps at SS, against 320. The driver of each pin at 288 ps or more takes faster flavours while
-# the pin stays in that band, and a swap stands only if no hold path through the driver drops below 2 ps.
+# the pin stays in that band, and a swap stands only if no hold path through the driver drops below its target.
 set slew_band 288.0
 set_max_transition $slew_band [current_design]
 tee -variable slew_report -quiet {report_check_types -max_slew -violators}
@@ -251,11 +281,12 @@ foreach name $slow_pins {
   }
   set inst [sta::sta_to_db_inst [[lindex $driver_pin 0] instance]]
   while {[get_property $pin slew_max] >= $slew_band} {
+    set guard [expr {min(0.0, [cell_margin $inst min])}]
     set master [swap_flavour $inst 1]
     if {$master eq ""} {
       break
     }
-    if {[cell_slack $inst min] < 2.0} {
+    if {[cell_margin $inst min] < $guard} {
       replace_cell [$inst getName] $master
       break
     }
@@ -272,28 +303,28 @@ puts [format "eco: %d pins at %.0f ps of slew or more, %d driver swaps, worst of
 
 # Mend hold by slower flavours
 # Each miss takes the cells of its path one by one, from the end back, and keeps a swap only if the miss
-# shrinks and no setup path through the cell drops below 5 ps. Hold is mended to 2 ps, because the flow's
-# fast-corner hold has read about 1 ps away from sign-off's, and a swap can shift a neighbour's path by a
+# shrinks and no setup path through the cell falls below its target, or further below it. A swap can shift a neighbour's path by a
 # fraction of a picosecond, so the search is repeated.
-set hold_target 2.0
 set hold_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
   set swaps 0
   foreach corner {FF SS} {
-    foreach item [failing_paths min $corner $hold_target] {
-      lassign $item end_name cells
+    foreach item [failing_paths min $corner $sram_hold_target] {
+      lassign $item end_name cells sram
+      set target [hold_target_of $sram]
       set end_pin [get_pins $end_name]
       foreach name $cells {
         set before [path_slack -to $end_pin min]
-        if {$before >= $hold_target} {
+        if {$before >= $target} {
           break
         }
         set inst [$block findInst $name]
+        set guard [expr {min(0.0, [cell_margin $inst max])}]
         set master [swap_flavour $inst -1]
         if {$master eq ""} {
           continue
         }
-        if {[path_slack -to $end_pin min] <= $before || [cell_slack $inst max] < 5.0} {
+        if {[path_slack -to $end_pin min] <= $before || [cell_margin $inst max] < $guard} {
           replace_cell $name $master
         } else {
           incr swaps
@@ -311,26 +342,35 @@ puts "eco: $hold_swaps cells swapped to a slower flavour for hold"
 
 # Mend setup by faster flavours
 # Each miss takes the cells of its path and keeps a swap only if the miss shrinks and no hold path through the
-# cell goes negative.
+# cell falls below its target, or further below it.
 set setup_swaps 0
-foreach item [failing_paths max SS 0] {
-  lassign $item end_name cells
-  set end_pin [get_pins $end_name]
-  foreach name $cells {
-    set before [path_slack -to $end_pin max]
-    if {$before >= 0} {
-      break
+for {set round 1} {$round <= 2} {incr round} {
+  set swaps 0
+  foreach item [failing_paths max SS $setup_target] {
+    lassign $item end_name cells
+    set end_pin [get_pins $end_name]
+    foreach name $cells {
+      set before [path_slack -to $end_pin max]
+      if {$before >= $setup_target} {
+        break
+      }
+      set inst [$block findInst $name]
+      set guard [expr {min(0.0, [cell_margin $inst min])}]
+      set master [swap_flavour $inst 1]
+      if {$master eq ""} {
+        continue
+      }
+      if {[path_slack -to $end_pin max] <= $before || [cell_margin $inst min] < $guard} {
+        replace_cell $name $master
+      } else {
+        incr swaps
+      }
     }
-    set inst [$block findInst $name]
-    set master [swap_flavour $inst 1]
-    if {$master eq ""} {
-      continue
-    }
-    if {[path_slack -to $end_pin max] <= $before || [cell_slack $inst min] < 0} {
-      replace_cell $name $master
-    } else {
-      incr setup_swaps
-    }
+  }
+  puts "eco: setup round $round, $swaps cells swapped"
+  incr setup_swaps $swaps
+  if {!$swaps} {
+    break
   }
 }
 puts "eco: $setup_swaps cells swapped to a faster flavour for setup"

@@ -28,7 +28,7 @@ endef
 
 # Clock tree
 $(FLOW_BUILD)/clock.stamp: $(FLOW_BUILD)/3_place.odb FORCE
-	$(call input_stamp,,$< $(CONSTRAINTS) $(ROUTE_TCL) flow/clock.tcl)
+	$(call input_stamp,,$< $(CONSTRAINTS) $(ROUTE_TCL) flow/clock.tcl flow/chains.tcl)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/clock.stamp
 	$(call route_stage,flow/clock.tcl,4_cts,clock)
@@ -40,7 +40,7 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/route.stamp
 	$(call route_stage,flow/route.tcl,5_1_grt,route)
 
-# Detailed route, on 8 threads
+# Detailed route, on 12 threads
 $(FLOW_BUILD)/detail_route.stamp: $(FLOW_BUILD)/5_1_grt.odb FORCE
 	$(call input_stamp,,$< $(CONSTRAINTS) $(ROUTE_TCL) flow/detail_route.tcl)
 
@@ -131,11 +131,12 @@ views/%.lib: $(FLOW_BUILD)/views/$(FLOW_DESIGN)_FF.lib
 	@echo "release: $@"
 
 # Full build, sign-off and the project's own checks
-# Sign-off runs in the background while the checks run, and the target fails if either fails.
+# Sign-off runs with the release bars in the background while the checks run, so an open item fails the
+# run, and the target fails if either fails.
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/ajloun_hdr_FF.lib
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "flow: signoff run in the background, log in build/signoff/full.log"
-	@signoff run $(CONFIG) --out $(SIGNOFF_OUT) > build/signoff/full.log 2>&1 & signoff_pid=$$!; \
+	@signoff run $(CONFIG) --release --out $(SIGNOFF_OUT) > build/signoff/full.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory checks; checks_status=$$?; \
 	wait $$signoff_pid; signoff_status=$$?; \
 	tail -1 build/signoff/full.log; \

@@ -44,12 +44,46 @@ puts "route: minimum input delay -30 ps on [expr {[llength $core_inputs] + [llen
 
 # Repair at routed parasitics
 # Slew is repaired to 10% under the limit, so that no functional net reaches sign-off within 10% of it: the
-# global-route estimate and the extracted slew differ by a few percent.
+# global-route estimate and the extracted slew differ by a few percent. Detailed routing of release 1.0 took
+# 15 ps of setup at SS from the repaired global route, and the ECO ends at 20 ps, so setup is repaired to
+# 30 ps. Hold is repaired to 9 ps: 12 ps took the hold cells from 1,886 after the tree to 5,161 and the block
+# past its cell count, and the ECO's slower flavours make up the rest of the 10 ps target.
+set setup_margin 30
+set hold_margin 9
+
+# Legalize only the cells that repair added or resized
+# Legalizing around new hold cells moved registers and clock buffers, so the incremental route rerouted
+# their clock nets and moved FF hold by up to 10 ps after each repair. Every other cell is locked meanwhile.
+proc masters {block} {
+  set result {}
+  foreach inst [$block getInsts] {
+    dict set result [$inst getName] [[$inst getMaster] getName]
+  }
+  return $result
+}
+proc legalize_changed {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "route: [llength $locked] cells held in place while legalizing"
+}
+
+set before [masters $block]
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_hold 3
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_hold $hold_margin
 global_route -start_incremental
-detailed_placement
+legalize_changed $block $before
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
@@ -67,11 +101,12 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   global_route -start_incremental
+  set before [masters $block]
   if {$setup < 0} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
-  repair_hold 3
-  detailed_placement
+  repair_hold $hold_margin
+  legalize_changed $block $before
   global_connect
   global_route -end_incremental
 }

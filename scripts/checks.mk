@@ -1,8 +1,8 @@
 # Project checks
 
-.PHONY: checks four-state scan-shift targets
+.PHONY: checks four-state scan-shift targets tree-chains
 
-checks: four-state scan-shift targets
+checks: four-state scan-shift targets tree-chains
 
 # Reset of both domains in four-state simulation
 four-state:
@@ -11,6 +11,11 @@ four-state:
 # Shift through every stitched chain
 scan-shift:
 	scripts/scan_shift_sim
+
+# Floorplan and chain checks on the clock-tree database
+# The clock stage reorders each chain inside itself, so the chains are traced again after it.
+tree-chains:
+	PLACE_DB=$(abspath build/ajloun_hdr/4_cts.odb) timeout 1800 openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 # Targets that sign-off does not measure
 # A crash of openroad leaves no verdict of its own, so the rule adds one. The routed database is extracted

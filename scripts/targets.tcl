@@ -130,6 +130,18 @@ figure slvt_pct [format %.1f $slvt_pct]
 result slvt_share [expr {$slvt_pct <= $slvt_limit_pct}] \
   [format "%d SLVT of %d cells, %.1f%%, limit %d%%" $slvt $cells $slvt_pct $slvt_limit_pct]
 
+# Count the hold cells
+# The rule is the master name: every instance of the kit's delay cells HB1xp67 to HB4xp67 counts. The flow
+# bars every *xp* cell and lifts that only inside hold repair, so no other step places them.
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {[string match HB?xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    incr hold_cells
+  }
+}
+figure hold_cells $hold_cells
+reported hold_cells "no limit given" "$hold_cells instances of HB?xp67_ASAP7_75t_* in [file tail $design_db]"
+
 # Clock gating share
 # Each flop's clock is followed back through buffers and inverters, and counts as gated where an ICG drives it.
 proc clock_driver {iterm} {
@@ -408,9 +420,15 @@ if {![file exists $routed_db]} {
         [picoseconds $gated_skew] [llength [dict get $gated $corner]] [llength $leads] [picoseconds [average $leads]] \
         [picoseconds [tcl::mathfunc::min {*}$leads]] [picoseconds [tcl::mathfunc::max {*}$leads]]]
 
+      # Measure skew over all registers
+      set all_skew [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}]
+      figure skew_all_${clock}_${corner}_ps [picoseconds $all_skew]
+      reported skew/$clock/$corner "no limit given" [format "latest minus earliest register clock pin, %s ps free-running, %s ps gated, %s ps over all %d registers" \
+        [picoseconds $free_skew] [picoseconds $gated_skew] [picoseconds $all_skew] [llength $flops]]
+
       # Lead of each SRAM on the core clock
-      # The clock stage hangs the SRAMs 100 ps ahead of the mean register at SS, by its placement estimate.
-      # No tolerance is set for that lead, so it is reported against the 100 ps.
+      # The clock stage hangs the SRAMs 150 ps ahead of the mean register at SS, by its placement estimate.
+      # No tolerance is set for that lead, so it is reported against the 150 ps.
       if {$clock ne "clk"} {
         continue
       }
@@ -426,7 +444,7 @@ if {![file exists $routed_db]} {
         figure sram_lead_${short_name}_${corner}_ps $lead
         lappend sram_leads "$short_name $lead"
       }
-      reported sram_lead/$corner "planned 100 ps at SS, no tolerance given" "ps ahead of the mean flop: [join $sram_leads {, }]"
+      reported sram_lead/$corner "planned 150 ps at SS, no tolerance given" "ps ahead of the mean flop: [join $sram_leads {, }]"
     }
   }
 
