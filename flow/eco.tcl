@@ -97,10 +97,10 @@ proc cell_margin {inst side} {
 # Failing paths as names: the end pin and the cells back to the launching register
 # A timing edit invalidates the timer's path objects, so every path is read before the first swap. The
 # capturing register, the clock network and the SRAMs are left out.
-proc failing_paths {side corner target} {
+proc failing_paths {side corner target args} {
   set found {}
   foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 3000 \
-      -endpoint_path_count 1 -slack_max $target] {
+      -endpoint_path_count 1 -slack_max $target {*}$args] {
     set pins [[$path_end path] pins]
     set cells {}
     foreach pin [lrange $pins 1 end] {
@@ -301,6 +301,32 @@ foreach name $slow_pins {
 puts [format "eco: %d pins at %.0f ps of slew or more, %d driver swaps, worst of them now %.1f ps" \
   [llength $slow_pins] $slew_band $slew_swaps $worst_slew]
 
+# SRAM pins
+# The paths of the SRAMs are searched apart from the rest, because thousands of other paths lie between the
+# two hold targets.
+set sram_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_names [$inst getName]
+  }
+}
+set sram_cells [get_cells $sram_names]
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction==input"]
+
+# Bring the SRAM clocks forward
+# Each SRAM has a clock buffer of its own. The weight banks find no tree net early enough within reach, and
+# release 1.1's first routed layout held them 26 to 48 ps ahead of the mean register at FF (planned about
+# 90), so every SRAM clock buffer takes the fastest flavour. Paths out of the SRAMs hold by over 100 ps.
+set sram_swaps 0
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_buffer* [$inst getName]]} {
+    while {[swap_flavour $inst 1] ne ""} {
+      incr sram_swaps
+    }
+  }
+}
+puts "eco: $sram_swaps swaps on the SRAM clock buffers"
+
 # Mend hold by slower flavours
 # Each miss takes the cells of its path one by one, from the end back, and keeps a swap only if the miss
 # shrinks and no setup path through the cell falls below its target, or further below it. A swap can shift a neighbour's path by a
@@ -309,7 +335,9 @@ set hold_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
   set swaps 0
   foreach corner {FF SS} {
-    foreach item [failing_paths min $corner $sram_hold_target] {
+    foreach item [concat [failing_paths min $corner $hold_target] \
+        [failing_paths min $corner $sram_hold_target -to $sram_inputs] \
+        [failing_paths min $corner $sram_hold_target -from $sram_cells]] {
       lassign $item end_name cells sram
       set target [hold_target_of $sram]
       set end_pin [get_pins $end_name]
