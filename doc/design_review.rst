@@ -192,3 +192,72 @@ runs are named by their ``+test`` argument and are described in
        ``raw_tuser`` quad is waiting, before it is taken.
      - ``registers`` and ``back_to_back``, in which updates written while
        idle apply to the next frame.
+
+Margin release
+--------------
+
+The plan for release 1.1 (more setup and hold margin at 941 ps from the
+clock tree, repair and ECO, on the RTL, outline, pins and SRAM placement of
+release 1.0) was read against the release 1.0 records and scripts. Each case
+was settled before the work began, and the last column gives the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - ``make signoff`` compares its figures with the committed record, which
+       allows 2% (18.8 ps of slack). A layout with 20 ps more setup, or power,
+       area or wire moved by over 2%, fails the record check of a fresh
+       clone.
+     - serious
+     - A whole ``signoff run --record`` of the release 1.1 layout renews
+       ``runs/signoff.csv`` before the fresh-clone run.
+     - The fresh-clone ``make signoff`` of release 1.1, record check
+       included (run record *Release runs*).
+   * - MR-2
+     - The ECO mended hold to 2 ps and setup to 0 ps and let each repair take
+       the other down to 5 ps or 0 ps, so no tree or margin change could show
+       at sign-off.
+     - serious
+     - The ECO's targets and guards are the release targets: 20 ps of setup,
+       10 ps of hold and 25 ps on paths that start or end at an SRAM. No swap
+       may take the other side below its target, or further below it.
+     - ECO log and sign-off slack of the release 1.1 run (run record
+       *Timing margin of release 1.1*).
+   * - MR-3
+     - Routed slack moved by 5 to 15 ps between global and detailed routing,
+       as much as the margin sought, and power and the final cell count are
+       known only after the ECO.
+     - serious
+     - Ideas are screened at the tree and global route and judged after
+       detailed routing and the ECO, with release 1.0's flow as the
+       baseline.
+     - Trial rows in ``runs/runs.csv`` with routed and ECO figures.
+   * - MR-4
+     - The records gave no one count of release 1.0's hold cells (the tool's
+       "hold buffers" lines of each stage disagree with the 4,344 cells of
+       the final netlist), so a hold-cell target had no baseline and pulls
+       against the hold target.
+     - serious
+     - The hold cells are counted by one stated rule (instances of
+       ``HB?xp67_ASAP7_75t_*``) for both releases and reported, not judged.
+       Power and the final cell count, which are judged, bound them.
+     - ``make targets`` on release 1.0's netlist and on release 1.1.
+   * - MR-5
+     - Reordering chains after the tree can move a chain tail (a port
+       register through ``scan_out``), break chain 15's configuration head
+       and lockup latch, or end a chain on a synchronizer's first stage, and
+       the chains were checked on the placement only.
+     - serious
+     - The reorder stays inside each chain and keeps its members, head, tail,
+       ``scan_out`` buffer, chain 15's ``cfg_clk`` flops and lockup latch.
+       ``make tree-chains`` traces the chains on ``4_cts.odb``.
+     - ``make tree-chains``, the scan shift simulation on ``4_cts.odb`` and
+       on the final netlist, and port skew in sign-off.

@@ -37,3 +37,7 @@ clean_2,896d6f9,route,7.3,0,3.0,0,,,,clean-checkout make signoff with repair rep
 release_1,4fb0439,final,2.0,0,2.0,0,0,11641,75225,clean-checkout make signoff: SIGNOFF PASS and checks PASS in 2 h 13 min; one register input at 293.1 ps of slew (slew.rst)
 release_2,3dad5c3,final,2.0,0,2.0,0,0,11641,75225,make signoff again in the same clone from the ECO stage (slew step): SIGNOFF PASS and checks PASS; worst slew 287.6 ps (release.rst)
 signoff_5,3dad5c3,final,2.0,0,2.0,0,0,11641,75225,whole signoff run with --record of the release layout from the project checkout: SIGNOFF PASS with the lock compared; runs/signoff.csv renewed
+eco_on_1_0,07a3ced*,eco,20.1,0,2.0,0,,,75225,ECO with the release 1.1 targets on release 1.0's routed database: setup -12.9 to +20.1 ps (87 swaps) and hold -4.4 to +2.0 ps (2237 swaps); the scan-input misses left have no cell to swap (margin.rst)
+tree_trial_1,07a3ced*,eco,26.7,0,10.0,0,0,,79037,new tree and SRAM buffers with repair margins of 30 and 12 ps: mean insertion 337.2 ps at SS after routing; global route setup 19.0 and hold 12.0 ps; 8007 hold cells break the cell target (margin.rst)
+tree_trial_2,07a3ced*,route,28.5,0,11.8,0,,,76196,trial 1 with the chains reordered by clock arrival: hold cells 1886 after the tree (3533 in trial 1) and 5161 after global route; cell target still missed; stopped at global route (margin.rst)
+tree_trial_3,07a3ced*,route,27.9,0,1.5,0,,,75246,trial 2 with a hold margin of 9 ps: the incremental route after each repair moved FF hold back to -2.3 and +1.5 ps; stopped at global route (margin.rst)
