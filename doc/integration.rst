@@ -5,8 +5,8 @@ Ajloun-HDR is delivered as one hard macro, ``ajloun_hdr``, for the ISP
 column. You place it at the end of the column, with its north edge against
 the channel of the raw front end and the tone mapper, and two copies serve
 the two sensor pipes. This page gives what you need to connect, time and
-power it. Figures are those of the release layout (run record *Release run
-from a clean checkout*).
+power it. Figures are those of the release 1.1 layout (run record *Timing
+margin of release 1.1*) unless a release is named.
 
 Views
 -----
@@ -67,15 +67,18 @@ the block's flip-flops:
 ==========  ============  ============  ==========================
 Clock       SS            FF            Flip-flops
 ==========  ============  ============  ==========================
-clk         407.9 ps      242.7 ps      13,579
-cfg_clk     138.2 ps      79.6 ps       86
+clk         335.2 ps      203.4 ps      13,579
+cfg_clk     137.8 ps      79.5 ps       86
 ==========  ============  ============  ==========================
 
-The figures come from ``make targets`` on the release layout, with
-extracted parasitics. The Liberty views carry the tree as
+The figures come from ``make targets`` on the release 1.1 layout, with
+extracted parasitics. Release 1.0 had 407.9 ps and 242.7 ps on ``clk``, so
+a parent balanced to release 1.0 must move its own tree by 72.7 ps at SS
+and 39.3 ps at FF. The Liberty views carry the tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin.
-For a rising ``clk`` edge these are 294.7 and 467.0 ps at SS and 184.7 and
-283.7 ps at FF, and for ``cfg_clk`` 112.7 and 126.6 ps at SS. Every setup,
+For a rising ``clk`` edge these are 193.6 and 371.3 ps at SS and 121.7 and
+244.8 ps at FF (the minimum is an SRAM clock pin), and for ``cfg_clk``
+112.6 and 124.3 ps at SS. Every setup,
 hold and clock-to-output arc is measured from the clock pin of the macro,
 with the tree inside it. Skew among the block's registers and the lead of
 its clock gates and SRAMs are given in the clocking section of
@@ -121,30 +124,45 @@ from the pad layer above through V9. Inside the block M9 meets M8 straps at
 the same pitch, M8 meets M7 straps every 5.4 um, and these reach the M1 and
 M2 rails through M6 and M5.
 
-On the sustained workload at SS the block draws 53.9 mW, of which 34.7 mW
-is the SRAMs' (their Liberty power plus the specification's 1.5 mW for each
-256x64 and 3 mW for each 64x256 macro), so the total is an estimate. The
-static IR drop inside the block is 0.74% on VDD and 0.64% on VSS, fed at
-its M9 pins. The drop of the chip's own grid adds to that of the macro, so
+On the sustained workload at SS the block draws 54.0 mW (53.9 mW in release
+1.0), of which 34.7 mW is the SRAMs' (their Liberty power plus the
+specification's 1.5 mW for each 256x64 and 3 mW for each 64x256 macro), so
+the total is an estimate. The static IR drop inside the block is 0.88% on
+VDD and 0.82% on VSS, fed at its M9 pins. The drop of the chip's own grid adds to that of the macro, so
 the chip's budget must leave room for both.
 
 What was signed off
 -------------------
 
-The release layout passed the ``signoff`` command in the functional and
+Each release layout passed the ``signoff`` command in the functional and
 scan shift modes, at the SS, TT and FF corners, with extracted parasitics
 and 5% on-chip variation. DRC ran the kit's deck on 66 of the die's 330
 windows, as ``signoff`` draws them. The kit has no LVS deck, so LVS traced
 the metal and vias of the GDS to the cells' pins without extracting devices,
 and took the SRAMs as black boxes with their LEF pins, because the kit's
 SRAMs have no layout. The SRAM timing and power views are typical only, so
-paths through the SRAMs and the power figure are estimates. On the release
-layout the worst slack of paths that start or end at an SRAM is +216.0 ps of
-setup and +51.1 ps of hold at SS, and +547.9 ps and +4.4 ps at FF, against
-+2.0 ps and +10.4 ps at SS and +245.7 ps and +2.0 ps at FF for the rest
-(``make targets``). The SRAM setup margin is wide enough to absorb a large
-error in the views, while the FF hold margin of 4.4 ps rests on the typical
-view with the SDC's 10% derate.
+paths through the SRAMs and the power figure are estimates. The worst
+slack of the paths that start or end at an SRAM, against that of the rest,
+is given below (``make targets``, extracted parasitics):
+
+=====================  ==================  ==================
+Slack                  Release 1.0         Release 1.1
+=====================  ==================  ==================
+SRAM paths, setup SS   +216.0 ps           +203.0 ps
+SRAM paths, hold SS    +51.1 ps            +16.8 ps
+SRAM paths, setup FF   +547.9 ps           +534.1 ps
+SRAM paths, hold FF    +4.4 ps             +23.2 ps
+other paths, setup SS  +2.0 ps             +25.8 ps
+other paths, hold SS   +10.4 ps            +11.8 ps
+other paths, setup FF  +245.7 ps           +239.0 ps
+other paths, hold FF   +2.0 ps             +10.0 ps
+=====================  ==================  ==================
+
+The SRAM setup margin is wide enough to absorb a large error in the views.
+The FF hold margin into the SRAMs, 23.2 ps on the weight banks, rests on the
+typical view with the SDC's 10% derate. If the SRAMs' real fast-corner hold
+exceeds the typical figure by more than that, hold into the weight banks
+fails first.
 
 Scan
 ----

@@ -375,34 +375,40 @@ the windows and the weight pipeline are gated off between frames and while
 the output is blocked. No path inside one clock is multicycle.
 
 The core tree is built from BUFx12 cells. Each clock gate sits at the centre
-of its registers, and gated branches that arrive early are delayed to meet
-the free-running registers. Each SRAM hangs on the free-running tree with a
-planned lead of 100 ps over the mean register at SS, because an SRAM needs
-50 ps of hold on its inputs while its read takes 218 ps from the clock, so an
-early SRAM clock loses nothing on its outputs. On the released layout
-(``make targets`` on the release run, extracted parasitics) the tree gives:
+of its registers. The tree builder's own latency buffers are taken out, and
+the branches (the registers behind each clock gate, and the free-running
+registers) are balanced to the median register's branch: early branches are
+delayed by a BUFx2 in front of their gate, and late ones take faster
+flavours for their gate and its buffers. Each SRAM hangs on the free-running
+tree through a clock buffer of its own, with a planned lead of 150 ps over
+the mean register at SS. Hold into an SRAM is the tight side of its paths,
+because an SRAM needs 50 ps of hold on its inputs while its read takes
+218 ps from the clock. Inside each scan chain the flops are ordered by clock
+arrival in windows of 32, latest first, so that few scan hops need hold
+cells. On the release 1.1 layout (``make targets``, extracted parasitics)
+the tree gives:
 
 ==================================  ================  ================
 Figure                              SS                FF
 ==================================  ================  ================
-``clk`` mean register insertion     407.9 ps          242.7 ps
-``clk`` skew, 623 free-running      30.5 ps           25.9 ps
+``clk`` mean register insertion     335.2 ps          203.4 ps
+``clk`` skew, 623 free-running      26.7 ps           22.3 ps
 registers
-``clk`` skew, 12,956 gated          98.3 ps           64.3 ps
+``clk`` skew, 12,956 gated          81.7 ps           68.4 ps
 registers
-clock-gate lead, mean (range)       83.7 ps (39.4     47.3 ps (15.7
-                                    to 182.4)         to 105.9)
-SRAM lead, planned 100 ps at SS     43.5 to 88.4 ps   12.1 to 46.7 ps
-``cfg_clk`` mean insertion          138.2 ps          79.6 ps
-``cfg_clk`` skew, 32 free-running   1.6 ps            1.4 ps
-and 54 gated registers              and 3.9 ps        and 2.8 ps
+clock-gate lead, mean (range)       89.4 ps (63.8     53.0 ps (30.3
+                                    to 123.0)         to 77.2)
+SRAM lead, planned 150 ps at SS     55.7 to 115.7 ps  28.0 to 70.1 ps
+``cfg_clk`` mean insertion          137.8 ps          79.5 ps
+``cfg_clk`` skew, 32 free-running   1.8 ps            1.6 ps
+and 54 gated registers              and 2.7 ps        and 1.8 ps
 ==================================  ================  ================
 
-The SRAMs lead by less than planned, the two weight banks least (43.5 and
-49.3 ps at SS). The clock stage places them from the estimate before
-routing, and routing takes part of the lead away. FF hold into the SRAMs
-still holds with 4.4 ps to spare, and the reads gain less time than planned
-but keep 216 ps of setup slack at SS.
+The SRAMs lead by less than planned, the two weight banks least (55.7 and
+80.9 ps at SS), because only leaf nets of the tree lie within 50 um of their
+clock pins. FF hold into the SRAMs keeps 23.2 ps, setup into them 203 ps
+at SS and the reads 511 ps. Release 1.0 had a mean insertion of 407.9 ps
+at SS and 98.3 ps of skew among gated registers.
 
 Floorplan
 ---------
@@ -469,8 +475,9 @@ joins M6 to M8, which are both horizontal. Every point of a rail lies within
 5.4 um of a via stack to M5 (5.21 um at worst on the released grid, checked
 by ``make check-floorplan``).
 
-On the released layout the block draws 53.9 mW mW on the sustained workload at
-SS, of which 34.7 mW is in the SRAMs. The SRAM figure is the kit's typical
-view plus 1.5 mW for each 256x64 macro and 3 mW for each 64x256 macro, so the
-total is an estimate. The static IR drop, fed at the M9 pins, is 0.74% on
-VDD and 0.64% on VSS, against a limit of 3% for each rail.
+On the release 1.1 layout the block draws 54.0 mW on the sustained workload
+at SS (53.9 mW in release 1.0), of which 34.7 mW is in the SRAMs. The SRAM
+figure is the kit's typical view plus 1.5 mW for each 256x64 macro and 3 mW
+for each 64x256 macro, so the total is an estimate. The static IR drop, fed
+at the M9 pins, is 0.88% on VDD and 0.82% on VSS, against a limit of 3% for
+each rail.

@@ -168,7 +168,7 @@ Results
 -------
 
 The testbench was run through the sign-off command in the release run
-(run record *Release run from a clean checkout*), on the frozen RTL of
+(run record *Release runs from a clean checkout*, release 1.0), on the frozen RTL of
 commit ``faed8b6``. The ``bench`` check passes 16 of 16 items, and the
 twelve runs take 6.1 s of simulation together. The table below gives each
 run's result there, and the figures of the ``workload`` run.

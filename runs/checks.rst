@@ -1,7 +1,9 @@
 Project checks
 ==============
 
-Three short scripts cover what the ``signoff`` command does not measure. Each
+Three short scripts cover what the ``signoff`` command does not measure, and
+``make tree-chains`` runs the floorplan and chain check again after the
+clock tree. Each
 prints its progress and figures as it runs, ends on one line
 ``CHECK <name> PASS`` or ``CHECK <name> FAIL: <reason>``, and exits non-zero
 on a failure, a missing tool, file or report line, a crash or a time-out.
@@ -88,6 +90,38 @@ SRAM paths rest on typical-only views with the SDC's 10% derate, so their
 slacks are estimates. The requirements give no figure for insertion delay,
 skew or the SRAM lead, so these are reported and not judged.
 
+Results of release 1.1
+----------------------
+
+``make checks`` now also runs ``tree-chains``, which traces the chains again
+on ``4_cts.odb`` because the clock stage reorders them. The figures below
+come from ``make checks`` on the release 1.1 build in the project checkout,
+beside its whole ``signoff run --record`` (run record *Timing margin of
+release 1.1*).
+
+=============  ===================================  ===================================  ========
+Check          Figure                               Value                                Verdict
+=============  ===================================  ===================================  ========
+four_state     unknown output samples               0                                    PASS
+scan_shift     chain lengths                        853 to 854, 13,661 flops, 1,908      PASS
+                                                    shift cycles
+tree_chains    chains on ``4_cts.odb``              16 chains, 853 to 854, 13,661 flops  PASS
+targets        ``placed_cells``                     75,104 and 7 SRAMs                   ok
+targets        ``slvt_pct``                         4.8                                  ok
+targets        ``clock_gated_flops_pct``            95.2 (301 clock gates)               ok
+targets        slice sites                          4,992 registers, worst offset 0      ok
+targets        hold cells                           4,069                                reported
+targets        ``clk`` insertion, SS and FF         335.2 and 203.4 ps                   reported
+targets        ``clk`` skew, all registers, SS      81.7 ps (26.7 free-running)          reported
+targets        ``clk`` skew, all registers, FF      68.4 ps (22.3 free-running)          reported
+targets        clock-gate lead, SS                  89.4 ps (63.8 to 123.0)              reported
+targets        SRAM lead, SS (planned 150 ps)       55.7 to 115.7 ps                     reported
+targets        SRAM paths, SS                       setup +203.0 ps, hold +16.8 ps       reported
+targets        other paths, SS                      setup +25.8 ps, hold +11.8 ps        reported
+targets        SRAM paths, FF                       setup +534.1 ps, hold +23.2 ps       reported
+targets        other paths, FF                      setup +239.0 ps, hold +10.0 ps       reported
+=============  ===================================  ===================================  ========
+
 Seen failing
 ------------
 
@@ -129,6 +163,11 @@ targets        an unrouted database (``4_cts.odb``)  ``CHECK targets FAIL: extra
                as ``ROUTED_DB``                      (``RCX-0107 Nothing is extracted``)
 targets        copy with the wire of                 ``CHECK targets FAIL: 1 drivers without parasitics in
                ``clknet_leaf_5_clk`` removed         .../routed.spef, first clkbuf_leaf_5_clk/Y``
+tree_chains    copy of release 1.1's ``4_cts.odb``   ``check: scan_chains FAIL (lengths 854 854 854 100 0 854 ...,
+               with the 101st flop of chain 3 fed    12053 of 13661 scan flops chain 3 branches after 100 flops,
+               from ``scan_in[4]``, as               chain 4 branches after 0 flops)``, exit 1
+               ``PLACE_DB=<copy>
+               scripts/check_floorplan.tcl``
 floorplan      the grid of commit ``ccabec6``        ``check: rail_stacks/VDD FAIL (505 rails, 7730 stacks, worst
                (memory halo of 2 um), as             point 21.60 um from a stack (limit 5.40) on the rail at y
                ``FLOORPLAN_DB=... PLACE_DB=...       46.170 um ...)`` and the same for VSS at 38.10 um

@@ -1,13 +1,16 @@
-Release run from a clean checkout
-=================================
+Release runs from a clean checkout
+==================================
 
-The released layout was built by ``make signoff`` in a fresh clone of
+Each released layout was built by ``make signoff`` in a fresh clone of
 ``main``, with ``build/`` linked to an empty folder under ``/var/cache`` and
 an empty ``HOME``. OpenROAD ran on four threads in every stage but the
-detailed route, which runs on eight. Nothing was done by hand between the
-stages.
+detailed route. Nothing was done by hand between the stages.
 
-The first run, at commit ``4fb0439``, ended SIGNOFF PASS with ``make checks``
+Release 1.0
+-----------
+
+The detailed route ran on eight threads. The first run, at commit
+``4fb0439``, ended SIGNOFF PASS with ``make checks``
 passing after 2 h 13 min. On its layout one register input still lay within
 10% of the slew limit (293.1 ps against 320 ps at SS, run record *Nets near
 the slew limit*), so the ECO stage was given a slew step (commit
@@ -37,7 +40,7 @@ touch only documents and run records. Between the two runs, commit
 reads.
 
 Stages
-------
+~~~~~~
 
 Start and end are the times at which each stage wrote its input stamp and
 closed its log. Memory is the largest resident size of the stage's tool,
@@ -68,7 +71,7 @@ Global route repaired setup and hold twice. The first round left FF hold at
 markers fell from 21,104 after iteration 0 to 2,645, 1,731, 48, 2, 2 and 0.
 
 Against the layout of ccabec6
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =============================  ==============  ==============
 Figure                         ``ccabec6``     Release
@@ -104,7 +107,7 @@ on the layout of ``ccabec6``:
   a faster flavour of its driver.
 
 Notes
------
+~~~~~
 
 The clone lay outside the project's parent folder, so ``signoff`` found no
 locked limits to compare there, and its ``lock`` check read N/A. The lock

@@ -83,7 +83,7 @@ stage's extraction; the ECO then mends the FF hold (``eco.rst``).
 Release layout
 --------------
 
-The release layout (run record *Release run from a clean checkout*) adds
+The release layout (run record *Release runs from a clean checkout*, release 1.0) adds
 three changes ahead of detailed routing. The memory grid's top halo is
 1.9 um, each ``scan_out`` buffer stands beside its chain's tail, and global
 route repairs slew to 10% under the limit and repeats its repair on each new

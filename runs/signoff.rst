@@ -10,7 +10,7 @@ commit ``ccabec6`` (RTL ``faed8b6``, synthesis of ``ee59432``, flow
 
 It wrote ``runs/signoff.csv``, and ``signoff/pending`` is empty. The
 released layout is a later one, built from a clean checkout, and its
-sign-off is in the run record *Release run from a clean checkout*, whose
+sign-off is in the run record *Release runs from a clean checkout*, release 1.0, whose
 ``--record`` run renewed ``runs/signoff.csv``.
 
 ============  =======  ======================================================

@@ -184,7 +184,7 @@ ended with exit 1 from both, on these lines::
 What was run
 ------------
 
-In the release run (run record *Release run from a clean checkout*),
+In the release run (run record *Release runs from a clean checkout*, release 1.0),
 ``make views`` wrote all eight views from the release layout and passed
 every readback: abstract 19 passed, netlist 29 passed, gds 3 passed. The
 table above was then written from that run's sign-off timing and views.
