@@ -122,3 +122,31 @@ run from the project's checkout on the release build, and ended::
 Its ``lock`` check passed 2 of 2 items, and every figure it wrote to
 ``runs/signoff.csv`` equals the release run's (setup +1.992 ps, hold
 +1.988 ps, 53.92 mW, 562,367 um of wire).
+
+Release 1.1
+-----------
+
+``make signoff`` ran in a fresh clone of commit ``9521d3c`` placed beside
+the project checkout, so its ``lock`` check compared the locked files, with
+``build/`` linked to an empty folder and an empty ``HOME``. The detailed
+route ran on twelve threads. It took 1 h 50 min 51 s, and its largest
+process peaked at 30.5 GB (``/usr/bin/time -v``). It ended::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL ajloun_hdr (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+with ``make checks`` passing. Every figure equals that of the whole
+``signoff run --record`` of trial 4 (setup +25.82 ps, hold +9.98 ps,
+53.961 mW, 580,779 um of wire). The ``rebuilt`` check failed on the FF
+Liberty view alone::
+
+  fail views/ajloun_hdr_FF.lib: 12 entries differ from build/ajloun_hdr/views/ajloun_hdr_FF.lib: ajloun_hdr/scan_en/timing/related_pin (cfg_clk against clk), ...
+
+The committed view, written from the same layout, relates the ``scan_en``
+arcs to ``clk``, and the clone's to ``cfg_clk``. Both clocks constrain
+``scan_en``, and the view writer chose differently in the two runs. The
+release is therefore open on this item. A fix would write the ``scan_en``
+arcs against one named clock, and was not made.
+
+Five more DRC draws (``signoff run --only drc --seed N``, seeds 11 to 15)
+on the release 1.1 layout each passed 3 of 3 items, in 17 to 19 min each.

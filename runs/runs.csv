@@ -41,3 +41,5 @@ eco_on_1_0,07a3ced*,eco,20.1,0,2.0,0,,,75225,ECO with the release 1.1 targets on
 tree_trial_1,07a3ced*,eco,26.7,0,10.0,0,0,,79037,new tree and SRAM buffers with repair margins of 30 and 12 ps: mean insertion 337.2 ps at SS after routing; global route setup 19.0 and hold 12.0 ps; 8007 hold cells break the cell target (margin.rst)
 tree_trial_2,07a3ced*,route,28.5,0,11.8,0,,,76196,trial 1 with the chains reordered by clock arrival: hold cells 1886 after the tree (3533 in trial 1) and 5161 after global route; cell target still missed; stopped at global route (margin.rst)
 tree_trial_3,07a3ced*,route,27.9,0,1.5,0,,,75246,trial 2 with a hold margin of 9 ps: the incremental route after each repair moved FF hold back to -2.3 and +1.5 ps; stopped at global route (margin.rst)
+release_1_1,9521d3c,final,25.8,0,9.98,0,0,11608,75104,fresh-clone make signoff: same layout and figures as trial 4; SIGNOFF FAIL on rebuilt only (scan_en arcs of the FF Liberty view related to cfg_clk instead of clk); checks PASS (release.rst)
+tree_trial_5,9521d3c*,eco,26.0,0,10.0,0,,,75104,ECO aiming 1 ps higher with SLVT cells returned to LVT (clock cells left alone): 2636 cells returned; flow hold still 10.0 ps at FF; not signed off (margin.rst)

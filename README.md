@@ -9,71 +9,127 @@ block takes one quad every 16 cycles of a 941 ps clock (265.7 Mpixel/s) and
 is built as one flat ASAP7 macro, `ajloun_hdr`, of 218.700 x 145.800 um with
 seven SRAMs.
 
-<img src="runs/layout_final.png" alt="Routed layout of release 1.0" width="480">
+<img src="runs/layout_final.png" alt="Routed layout of release 1.1" width="480">
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports, registers and stream rules are in [doc/interface.rst](doc/interface.rst),
 and [doc/integration.rst](doc/integration.rst) says how to connect, time and
-power the macro.
+power the macro. The views that a parent design builds against are in
+[views/](views/README.rst).
+
+## Releases
+
+| Release | Commit | Layout built by | Run that built it |
+|---|---|---|---|
+| 1.1 | `9521d3c` (tag `v1.1`) | the flow of `9521d3c` | `make signoff` in a fresh clone of `9521d3c` ([runs/release.rst](runs/release.rst), *Release 1.1*) |
+| 1.0 | `4018336` (tag `v1.0`) | the flow of `3dad5c3` | `make signoff` in a fresh clone of `4fb0439`, again from the ECO stage at `3dad5c3` ([runs/release.rst](runs/release.rst), *Release 1.0*) |
+
+Both releases share the frozen RTL of commit `faed8b6`, the outline, the
+pins, the SRAM placement and the slice sites. A fresh clone carries no tags,
+so this table names the commits. Release 1.0 stays buildable from its
+commit.
 
 ## Targets
 
-Every figure below comes from one `make signoff` in a clean checkout, whose
-layout was built from the frozen RTL (commit `faed8b6`) by the flow of commit
-`3dad5c3` ([runs/release.rst](runs/release.rst)). The sign-off figures are
-those of its `signoff run`, the others of `make checks` in the same run.
+Every figure of release 1.1 comes from the whole `signoff run --record` of the release 1.1 layout in
+the project checkout and `make checks` on the same build (trial 4 of
+[runs/margin.rst](runs/margin.rst)). The fresh-clone `make signoff` of `9521d3c` (build/ empty, beside the
+project checkout) rebuilt the same layout in 1 h 51 min with every recorded
+figure equal and `make checks` passing, but ended SIGNOFF FAIL on `rebuilt`
+alone (see Status).. Release 1.0's figures
+come from its release run, apart from the skew over all registers and the
+hold cells, which `make targets` read from the same release 1.0 build
+(run record *Path classes of the release layout*).
 
-| Target | Limit | Measured |
+| Target | Limit | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Throughput (testbench, workload) | at least 265 Mpixel/s | 265.7 Mpixel/s | 265.7 Mpixel/s |
+| Setup slack at SS, every path | at least 0; release 1.1 at least +20 ps | +2.0 ps | +25.8 ps |
+| Hold slack at FF, every path | at least 0; release 1.1 at least +10 ps | +2.0 ps | +9.98 ps, **missed by 0.02 ps** |
+| Hold slack at FF, paths that start or end at an SRAM | release 1.1 at least +25 ps (typical-only view, an estimate) | +4.4 ps | +23.2 ps, **missed** |
+| Mean register insertion of `clk` at SS | release 1.1 at most 350 ps | 407.9 ps | 335.2 ps |
+| Power on the workload at SS | release 1.1 no higher than release 1.0 | 53.9 mW (53.915) | 53.96 mW (53.961), **missed by 0.046 mW** |
+| Cells, final | ceiling 100,000; release 1.1 no higher than release 1.0 | 75,225 | 75,104 |
+| SLVT share | at most 35% of cells | 4.0% | 4.8% |
+| Outline | 218.700 x 145.800 um, at most 31,887 um2 | 218.700 x 145.800 um, 31,886 um2 | the same |
+| Scan chains | 16, balanced within one flop, each shifted through | 853 or 854 flops | 853 or 854 flops, reordered after the tree |
+| Slice registers after routing | within one row of their sites | 4,992 on their sites | 4,992 on their sites |
+| Clock gating | at least 95% of flops | 95.2% behind 301 ICGs | 95.2% behind 301 ICGs |
+| Clock-pin slew | 60 ps at TT | 45.4 ps | 51.6 ps |
+| Port-register skew | 47.05 ps | 36.2 ps at SS | 22.7 ps at SS |
+| Data slew | 320 ps, no pin within 10% | 287.6 ps at SS | 287.8 ps at SS |
+| Static IR drop | at most 3% per rail | VDD 0.74%, VSS 0.64% | VDD 0.88%, VSS 0.82% |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% |
+| Mutants, release draw | 85% overall, 70% in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| DRC and LVS | no error beyond a stock block's | pass, no router marker | pass, no router marker |
+
+Reported, not judged (`make targets`, extracted parasitics of the final
+layout):
+
+| Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
-| Throughput (testbench, workload) | at least 265 Mpixel/s | 265.7 Mpixel/s |
-| Setup slack at SS | at least 0 | +2.0 ps |
-| Hold slack | at least 0 | +2.0 ps at FF |
-| Cells | about 50,000 estimated; planned about 64,000 synthesized and 66,000 placed after the first synthesis; ceiling 100,000 | 66,778 synthesized (63,658 without buffers and ties), 75,225 after the clock tree, repair and ECO |
-| SLVT share | at most 35% of cells | 4.0% |
-| Outline | 218.700 x 145.800 um, at most 31,887 um2, 1.5:1 | 218.700 x 145.800 um, 31,886 um2, 53.08% at the floorplan |
-| Scan chains | 16, balanced within one flop | 16 chains of 853 or 854 flops, each shifted through |
-| Slice registers after routing | within one row of their sites | 4,992 registers, all on their sites |
-| Clock gating | every enabled register group | 95.2% of flops behind 301 ICGs |
-| Clock-pin slew, port-register skew | 60 ps at TT, 47.05 ps | 45.4 ps at TT, 36.2 ps at SS |
-| Data slew | 320 ps | 287.6 ps at SS |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% |
-| Mutants | 85% overall, 70% in control | 30 of 30, 19 of 20 |
-| DRC and LVS | no error beyond a stock block's | pass, no router marker |
-| Static IR drop | at most 3% per rail | VDD 0.74%, VSS 0.64% |
-| Power on the workload | none given | 53.9 mW at SS, an estimate |
+| `clk` skew at SS: free-running, gated, all registers | 30.5, 98.3, 98.3 ps | 26.7, 81.7, 81.7 ps |
+| `clk` skew at FF: free-running, gated, all registers | 25.9, 64.3, 64.3 ps | 22.3, 68.4, 68.4 ps |
+| Mean register insertion of `clk` at FF | 242.7 ps | 203.4 ps |
+| SRAM lead over the mean register at SS | 43.5 to 88.4 ps (planned 100) | 55.7 to 115.7 ps (planned 150) |
+| Hold cells (instances of `HB?xp67_ASAP7_75t_*`) | 4,344 | 4,069 |
+| Wire length | 562 mm | 581 mm |
 
-The clock tree gives `clk` a mean register insertion of 407.9 ps at SS and
-242.7 ps at FF, with 30.5 ps of skew among free-running registers and 98.3 ps
-among gated ones at SS (doc/specification.rst, clocking).
+IR maps: [release 1.0](runs/ir_map_1_0.png) and [release 1.1](runs/ir_map_1_1.png).
+The margin work is recorded in [runs/margin.rst](runs/margin.rst), and the
+paths that limit each release in [runs/path_classes.rst](runs/path_classes.rst).
 
 ## Status
 
-**Release 1.0** is tagged `v1.0`. It is signed off: the release run ended
-SIGNOFF PASS with 28 checks passed in the functional and scan shift modes at
-SS, TT and FF, and `make checks` passed; `signoff/pending` is empty. The
-hand-off views are read back in fresh tool sessions as they are written
-([runs/views.rst](runs/views.rst)). The clone of the release run lay outside
-the project's folder, where `signoff` finds no locked limits, so the lock
-and the record were checked by a whole `signoff run --record` of the same
-layout from the project's checkout, which also passed.
+**Release 1.1** is signed off in the project checkout only. Its layout passed the whole `signoff` run
+with 29 checks in the functional and scan shift modes at SS, TT and FF, the
+lock compared, and `make checks` passed; `signoff/pending` is empty. It buys
+margin over release 1.0 with the same RTL, outline, pins and SRAM placement:
+setup at SS went from +2.0 to +25.8 ps and the mean insertion of `clk` from
+407.9 to 335.2 ps at SS, with 121 fewer cells. The fresh-clone `make signoff` of `9521d3c` reproduced the layout and every
+recorded figure (record check 17 of 17, 29 checks passed) but failed the
+`rebuilt` check: its FF Liberty view relates the `scan_en` arcs to
+`cfg_clk` where the committed view, written from the same layout, relates
+them to `clk` (12 entries). The view writer picks the related clock of
+`scan_en`, which both clocks constrain, differently from run to run, so the
+release run is SIGNOFF FAIL on that one item and this is open.
 
-What stays open or rests on estimates:
+Three of its own targets are missed, each by a small amount:
 
-- Margins are thin: +2.0 ps of setup at SS and +2.0 ps of hold at FF.
-- The worst data slew, 287.6 ps at a clock-gate enable, lies only 0.4 ps
-  outside 10% of the limit ([runs/slew.rst](runs/slew.rst)).
+- Hold at FF is +9.98 ps against +10 ps. The ECO mends hold to 10.0 ps by
+  the flow's timing, and sign-off reads 0.02 ps less.
+- Power is 53.961 mW against release 1.0's 53.915 mW. Leakage rose by
+  0.20 mW with 591 more SLVT cells from the setup repair at global route,
+  while internal power fell by 0.16 mW.
+- Hold at FF on paths into the SRAMs is +23.2 ps against +25 ps (an
+  estimate on typical-only views). The weight banks find no tree net early
+  enough within 50 um of their clock pins and lead the registers that write
+  them by almost nothing. Three attempts reached 16.0, 23.9 and 23.2 ps
+  ([runs/margin.rst](runs/margin.rst)).
+
+An ECO that aims 1 ps above each target and returns SLVT cells with room
+to LVT was written for the first two but not run through, because the
+release run had to start (run record *Timing margin of release 1.1*,
+section *Not done*).
+
+What stays open or rests on estimates, in both releases:
+
 - The SRAMs have typical timing and power views only, so paths and power
-  through them are estimates. Paths that start or end at an SRAM have at
-  least +216.0 ps of setup at SS and +4.4 ps of hold at FF (`make targets`),
-  so their hold margin rests on the typical view with a 10% derate. The SRAM
-  clocks lead the registers by 43.5 to 88.4 ps at SS against a planned
-  100 ps.
-- DRC ran on 66 of the die's 330 windows, as `signoff` draws them, and LVS
-  takes the SRAMs as black boxes.
-- Mutant 107 (the inactive-bank mark in the weight loader) survives.
-  doc/verification.rst argues that no port can show it, without a formal
-  proof.
+  through them are estimates.
+- DRC ran on 66 of the die's 330 windows in each sign-off run, as `signoff`
+  draws them. Five more draws on release 1.1 are listed in
+  [doc/verification.rst](doc/verification.rst). LVS takes the SRAMs as black
+  boxes.
+- The worst data slew, 287.8 ps at a scan input of `u_exposure_merge`, lies
+  only 0.2 ps under 288 ps, 10% under the limit.
+- Mutant 107 of the release draw survives, as do the survivors of other
+  draws, each listed in doc/verification.rst with what would catch it.
+- The Liberty views carry no OCV and one clock-to-output per output, and
+  there is no Liberty view for scan shift (doc/integration.rst).
 - The cell count exceeds the first estimate of 50,000 ([runs/synth_first.rst](runs/synth_first.rst)).
+
+**Release 1.0** is signed off with +2.0 ps of setup at SS and +2.0 ps of
+hold at FF ([runs/release.rst](runs/release.rst)).
 
 ## Using the repository
 
@@ -83,13 +139,15 @@ What stays open or rests on estimates:
 | `make place` | synthesis, floorplan, power grid and placement into `build/ajloun_hdr/` |
 | `make clock route detail-route eco final` | clock tree, global and detailed routing, the ECO stage, fill and GDS (`ECO=none` hands the route on unrepaired) |
 | `make views` | hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC), each read back in the tool that takes it |
-| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff` run and `make checks` (about 2 h 15 min, outside CI) |
-| `make checks` | the project's own checks: four-state reset simulation, scan shift simulation, targets that `signoff` does not measure |
+| `make release-views` | copies the LEF and both Liberty views of the build into `views/`, where sign-off's `rebuilt` check holds them to the layout |
+| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff` run with the release bars and `make checks` (about 2 h 15 min, outside CI) |
+| `make checks` | the project's own checks: four-state reset simulation, scan shift simulation, targets that `signoff` does not measure, and the chains traced on the clock-tree database |
+| `make path-classes` | sorts the worst setup and hold paths of the final layout by class |
 | `make cases` | rewrites the test vectors in `tests/cases/` from the reference model |
 
 `build/` holds every generated file and is never committed. A stage reruns
 when the content of its inputs changes. OpenROAD runs on four threads and the
-detailed router on eight, so a run repeats exactly.
+detailed router on twelve, so a run repeats exactly.
 
 ## Required tools
 
