@@ -160,3 +160,10 @@ their paths keep 40 ps of setup beyond the target. Its first version
 searched the paths through each cell one at a time, which retimes the block
 after every swap, and had not finished after 10 minutes. Neither is in the
 flow of release 1.1.
+
+Trial 5 then ran that ECO on trial 4's routed database, with the clock
+network traced from the clock ports and left alone (a first version also
+slowed 2,894 clock cells and took FF hold to +3.1 ps). It returned 2,636
+SLVT cells to LVT and kept setup at +26.0 ps, but FF hold stayed at 10.0 ps
+by the flow's timing, because the last scan hops have no cell left to swap.
+It was not signed off and is not in the flow.
