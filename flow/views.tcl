@@ -8,6 +8,45 @@ set views_dir $build_dir/views
 file mkdir $views_dir/sdc
 read_db $build_dir/6_final.odb
 
+# Sort each run of sibling timing() groups by related pin and timing type (lsort is stable)
+proc sort_timing_groups {text} {
+  set out {}
+  set groups {}
+  set group {}
+  set indent ""
+  foreach line [split $text \n] {
+    if {$group ne ""} {
+      lappend group $line
+      if {$line eq "$indent\}"} {
+        set body [join $group \n]
+        # A clock pin's insertion groups have no related pin; they sort by timing type alone.
+        if {![regexp {related_pin : "([^"]*)";} $body -> related]} {
+          set related ""
+        }
+        if {![regexp {timing_type : (\w+);} $body -> type]} {
+          error "views: timing group without timing type: [lindex $group 0]"
+        }
+        lappend groups [list $related $type $body]
+        set group {}
+      }
+      continue
+    }
+    if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+      set group [list $line]
+      continue
+    }
+    foreach entry [lsort -index 0 [lsort -index 1 $groups]] {
+      lappend out [lindex $entry 2]
+    }
+    set groups {}
+    lappend out $line
+  }
+  if {$group ne "" || [llength $groups]} {
+    error "views: unterminated timing group"
+  }
+  return [join $out \n]
+}
+
 # Read one corner
 # A timing view is written in a session of its own corner, because with both loaded the fast view takes the
 # slow clock-to-output. The SDC views are written at SS.
@@ -68,6 +107,11 @@ if {$corner ne ""} {
       error "views: no signal pin $name to rewrite in $lib_file"
     }
   }
+  # Order each pin's timing groups
+  # The model writes the arcs of a pin that two clocks constrain (scan_en) in no fixed order of clock, so
+  # the same layout gave views that differ. The groups of each pin are sorted by related pin and timing
+  # type, the order of the model kept within equal keys.
+  set text [sort_timing_groups $text]
   set target [open $lib_file w]
   puts -nonewline $target $text
   close $target
