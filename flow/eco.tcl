@@ -66,9 +66,11 @@ proc is_sram_pin {pin} {
 # Slack targets
 # Release targets after the ECO: setup 20 ps at SS, hold 10 ps at FF, and 25 ps of hold on paths that start
 # or end at an SRAM, whose views are typical only. Neither repair may take the other side below its target.
-set setup_target 20.0
-set hold_target 10.0
-set sram_hold_target 25.0
+# Sign-off read FF hold 0.02 ps below the flow on the first release 1.1 layout (9.98 against 10.0 ps), so
+# each target is aimed 1 ps higher.
+set setup_target 21.0
+set hold_target 11.0
+set sram_hold_target 26.0
 proc hold_target_of {sram} {
   return [expr {$sram ? $::sram_hold_target : $::hold_target}]
 }
@@ -329,8 +331,8 @@ puts "eco: $sram_swaps swaps on the SRAM clock buffers"
 
 # Mend hold by slower flavours
 # Each miss takes the cells of its path one by one, from the end back, and keeps a swap only if the miss
-# shrinks and no setup path through the cell falls below its target, or further below it. A swap can shift a neighbour's path by a
-# fraction of a picosecond, so the search is repeated.
+# shrinks and no setup path through the cell falls below its target, or further below it. A swap can shift
+# a neighbour's path by a fraction of a picosecond, so the search is repeated.
 set hold_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
   set swaps 0
@@ -402,6 +404,95 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 puts "eco: $setup_swaps cells swapped to a faster flavour for setup"
+
+# Recover leakage where setup has room
+# Setup repair at global route left more SLVT cells than release 1.0 (3,633 against 3,042), and leakage rose
+# by 0.2 mW, which took the workload's power 0.05 mW above release 1.0's. Each SLVT cell on data paths that
+# keep 40 ps of setup beyond the target goes back to LVT, unless a pin of its nets then passes 250 ps of
+# slew. Clock cells lie on no data path and are left alone.
+proc net_slew {inst} {
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $slew
+}
+
+# The candidates are read from the slack of their output pins on a freshly timed design and swapped
+# together, the design is timed again, and any that then falls short of the margin or the slew goes back.
+# A path search for each cell in turn retimes the block after every swap.
+proc pin_margin {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < 1e6 && ($worst eq "" || $slack - $::setup_target < $worst)} {
+        set worst [expr {$slack - $::setup_target}]
+      }
+    }
+  }
+  return $worst
+}
+set clock_cells {}
+set pending {}
+foreach port {clk cfg_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $clock_cells [$inst getName]]
+        || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set clock_cells [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+read_routed $build_dir/5_route.spef $corners
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] && ![dict exists $clock_cells [$inst getName]]} {
+    set margin [pin_margin $inst]
+    if {$margin ne "" && $margin >= 60.0} {
+      lappend candidates $inst
+    }
+  }
+}
+set swapped {}
+foreach inst $candidates {
+  set master [swap_flavour $inst -1]
+  if {$master ne ""} {
+    lappend swapped [list $inst $master]
+  }
+}
+read_routed $build_dir/5_route.spef $corners
+set recovered 0
+set reverted {}
+foreach item $swapped {
+  lassign $item inst master
+  set margin [pin_margin $inst]
+  if {$margin eq "" || $margin < 40.0 || [net_slew $inst] > 250.0} {
+    lappend reverted [list $inst $master]
+  } else {
+    incr recovered
+  }
+}
+foreach item $reverted {
+  lassign $item inst master
+  replace_cell [$inst getName] $master
+}
+puts "eco: [dict size $clock_cells] clock cells left alone, [llength $candidates] SLVT candidates, [llength $reverted] put back"
+puts "eco: $recovered SLVT cells returned to LVT"
 
 # Time the result on freshly read parasitics
 read_routed $build_dir/5_route.spef $corners

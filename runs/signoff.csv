@@ -9,8 +9,8 @@ ajloun_hdr,exceptions,8
 ajloun_hdr,hold_slack_ns,0.00998
 ajloun_hdr,max_delays_ns,0.941
 ajloun_hdr,period_ns,0.941
-ajloun_hdr,power_mw,53.9609
-ajloun_hdr,setup_slack_ns,0.02582
+ajloun_hdr,power_mw,53.7562
+ajloun_hdr,setup_slack_ns,0.025966
 ajloun_hdr,synth_cells,66778
 ajloun_hdr,timed_endpoints,56572
 ajloun_hdr,wire_length_um,580779
