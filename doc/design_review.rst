@@ -228,7 +228,9 @@ covers it.
      - serious
      - The ECO's targets and guards are the release targets: 20 ps of setup,
        10 ps of hold and 25 ps on paths that start or end at an SRAM. No swap
-       may take the other side below its target, or further below it.
+       may take the other side below its target, or further below it. Each
+       target is aimed 1 ps higher, since sign-off read FF hold 0.02 ps below
+       the flow on the first release 1.1 layout.
      - ECO log and sign-off slack of the release 1.1 run (run record
        *Timing margin of release 1.1*).
    * - MR-3

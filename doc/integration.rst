@@ -124,10 +124,10 @@ from the pad layer above through V9. Inside the block M9 meets M8 straps at
 the same pitch, M8 meets M7 straps every 5.4 um, and these reach the M1 and
 M2 rails through M6 and M5.
 
-On the sustained workload at SS the block draws 54.0 mW (53.9 mW in release
+On the sustained workload at SS the block draws 53.8 mW (53.9 mW in release
 1.0), of which 34.7 mW is the SRAMs' (their Liberty power plus the
 specification's 1.5 mW for each 256x64 and 3 mW for each 64x256 macro), so
-the total is an estimate. The static IR drop inside the block is 0.88% on
+the total is an estimate. The static IR drop inside the block is 0.87% on
 VDD and 0.82% on VSS, fed at its M9 pins. The drop of the chip's own grid adds to that of the macro, so
 the chip's budget must leave room for both.
 
@@ -148,12 +148,12 @@ is given below (``make targets``, extracted parasitics):
 =====================  ==================  ==================
 Slack                  Release 1.0         Release 1.1
 =====================  ==================  ==================
-SRAM paths, setup SS   +216.0 ps           +203.0 ps
-SRAM paths, hold SS    +51.1 ps            +16.8 ps
-SRAM paths, setup FF   +547.9 ps           +534.1 ps
+SRAM paths, setup SS   +216.0 ps           +183.1 ps
+SRAM paths, hold SS    +51.1 ps            +16.1 ps
+SRAM paths, setup FF   +547.9 ps           +528.7 ps
 SRAM paths, hold FF    +4.4 ps             +23.2 ps
-other paths, setup SS  +2.0 ps             +25.8 ps
-other paths, hold SS   +10.4 ps            +11.8 ps
+other paths, setup SS  +2.0 ps             +26.0 ps
+other paths, hold SS   +10.4 ps            +12.7 ps
 other paths, setup FF  +245.7 ps           +239.0 ps
 other paths, hold FF   +2.0 ps             +10.0 ps
 =====================  ==================  ==================

@@ -406,7 +406,7 @@ and 54 gated registers              and 2.7 ps        and 1.8 ps
 
 The SRAMs lead by less than planned, the two weight banks least (55.7 and
 80.9 ps at SS), because only leaf nets of the tree lie within 50 um of their
-clock pins. FF hold into the SRAMs keeps 23.2 ps, setup into them 203 ps
+clock pins. FF hold into the SRAMs keeps 23.2 ps, setup into them 183 ps
 at SS and the reads 511 ps. Release 1.0 had a mean insertion of 407.9 ps
 at SS and 98.3 ps of skew among gated registers.
 
@@ -475,9 +475,9 @@ joins M6 to M8, which are both horizontal. Every point of a rail lies within
 5.4 um of a via stack to M5 (5.21 um at worst on the released grid, checked
 by ``make check-floorplan``).
 
-On the release 1.1 layout the block draws 54.0 mW on the sustained workload
+On the release 1.1 layout the block draws 53.8 mW on the sustained workload
 at SS (53.9 mW in release 1.0), of which 34.7 mW is in the SRAMs. The SRAM
 figure is the kit's typical view plus 1.5 mW for each 256x64 macro and 3 mW
 for each 64x256 macro, so the total is an estimate. The static IR drop, fed
-at the M9 pins, is 0.88% on VDD and 0.82% on VSS, against a limit of 3% for
+at the M9 pins, is 0.87% on VDD and 0.82% on VSS, against a limit of 3% for
 each rail.

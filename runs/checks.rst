@@ -95,9 +95,11 @@ Results of release 1.1
 
 ``make checks`` now also runs ``tree-chains``, which traces the chains again
 on ``4_cts.odb`` because the clock stage reorders them. The figures below
-come from ``make checks`` on the release 1.1 build in the project checkout,
-beside its whole ``signoff run --record`` (run record *Timing margin of
-release 1.1*).
+come from ``make checks`` on the release 1.1 build (trial 5, the flow of
+commit ``b6bcbae``) in the project checkout, beside its whole
+``signoff run --record`` (run record *Timing margin of release 1.1*). The
+first release 1.1 layout (``9521d3c``) gave the same figures except where a
+second value is given in brackets.
 
 =============  ===================================  ===================================  ========
 Check          Figure                               Value                                Verdict
@@ -107,7 +109,7 @@ scan_shift     chain lengths                        853 to 854, 13,661 flops, 1,
                                                     shift cycles
 tree_chains    chains on ``4_cts.odb``              16 chains, 853 to 854, 13,661 flops  PASS
 targets        ``placed_cells``                     75,104 and 7 SRAMs                   ok
-targets        ``slvt_pct``                         4.8                                  ok
+targets        ``slvt_pct``                         1.3 (4.8)                            ok
 targets        ``clock_gated_flops_pct``            95.2 (301 clock gates)               ok
 targets        slice sites                          4,992 registers, worst offset 0      ok
 targets        hold cells                           4,069                                reported
@@ -116,9 +118,12 @@ targets        ``clk`` skew, all registers, SS      81.7 ps (26.7 free-running) 
 targets        ``clk`` skew, all registers, FF      68.4 ps (22.3 free-running)          reported
 targets        clock-gate lead, SS                  89.4 ps (63.8 to 123.0)              reported
 targets        SRAM lead, SS (planned 150 ps)       55.7 to 115.7 ps                     reported
-targets        SRAM paths, SS                       setup +203.0 ps, hold +16.8 ps       reported
-targets        other paths, SS                      setup +25.8 ps, hold +11.8 ps        reported
-targets        SRAM paths, FF                       setup +534.1 ps, hold +23.2 ps       reported
+targets        SRAM paths, SS                       setup +183.1 ps, hold +16.1 ps       reported
+                                                    (+203.0 and +16.8 ps)
+targets        other paths, SS                      setup +26.0 ps, hold +12.7 ps        reported
+                                                    (+25.8 and +11.8 ps)
+targets        SRAM paths, FF                       setup +528.7 ps, hold +23.2 ps       reported
+                                                    (+534.1 ps setup)
 targets        other paths, FF                      setup +239.0 ps, hold +10.0 ps       reported
 =============  ===================================  ===================================  ========
 

@@ -4,8 +4,8 @@ Timing margin of release 1.1
 Release 1.0 was signed off with 2.0 ps of setup at SS and 2.0 ps of hold at
 FF, and 4.4 ps of FF hold into the SRAMs. Release 1.1 keeps its RTL
 (``faed8b6``), outline, pins, SRAM placement and slice sites, and changes
-only the clock stage, the repair margins at global route and the ECO
-targets. The path classes of release 1.0 (run record *Path classes of the
+only the clock stage, the repair margins at global route, and the ECO's
+targets and its return of SLVT cells to LVT. The path classes of release 1.0 (run record *Path classes of the
 release layout*) set the order of the changes: skew cost every one of the
 50 worst setup paths 33 to 71 ps, scan inputs were 35 of the 50 worst hold
 paths, and SRAM hold was short only into the SRAMs.
@@ -78,7 +78,8 @@ Global route
 ------------
 
 Repair at global route now aims at 30 ps of setup, since release 1.0's
-detailed route took 15 ps of setup from it, and the ECO ends at 20 ps.
+detailed route took 15 ps of setup from it, and the ECO aims at 20 ps
+(21 ps from trial 5 on).
 
 =====  ===============================  ========  ========  =======  ======
 Trial  Change                           Setup,    Hold,     Hold     Cells
@@ -146,24 +147,82 @@ The whole sign-off run of trial 4 (``signoff run --record`` from the
 project checkout) passed with +25.8 ps of setup and +9.98 ps of hold, 0.02 ps
 short of the 10 ps that the flow had read, and with 53.961 mW against
 release 1.0's 53.915 mW. Leakage had risen from 1.70 to 1.90 mW with 591
-more SLVT cells from the setup repair at global route. Trial 4 is release
-1.1.
+more SLVT cells from the setup repair at global route. Trial 4 was
+the first layout of release 1.1 (commit ``9521d3c``).
 
-Not done
---------
+Leakage recovery (trial 5)
+--------------------------
 
-Two fixes were written but not run to the end, because a whole run of the
-flow takes more than two hours and the release run had to start. The ECO
-would aim each target 1 ps higher, to cover the difference between the
-flow's and sign-off's hold, and would return SLVT cells to LVT wherever
-their paths keep 40 ps of setup beyond the target. Its first version
-searched the paths through each cell one at a time, which retimes the block
-after every swap, and had not finished after 10 minutes. Neither is in the
-flow of release 1.1.
+The ECO of trial 4 left more SLVT cells than release 1.0 (3,633 against
+3,042 after the setup repair at global route), and leakage rose from 1.70 to
+1.90 mW. Trial 5 ran a new ECO on trial 4's routed database
+(``5_route.odb``, unchanged):
 
-Trial 5 then ran that ECO on trial 4's routed database, with the clock
-network traced from the clock ports and left alone (a first version also
-slowed 2,894 clock cells and took FF hold to +3.1 ps). It returned 2,636
-SLVT cells to LVT and kept setup at +26.0 ps, but FF hold stayed at 10.0 ps
-by the flow's timing, because the last scan hops have no cell left to swap.
-It was not signed off and is not in the flow.
+- each target aimed 1 ps higher (setup 21, hold 11, SRAM hold 26 ps), to
+  cover the 0.02 ps by which sign-off read FF hold below the flow;
+- after the hold and setup swaps, every SLVT cell whose output pins keep
+  60 ps of setup beyond the target is swapped to LVT in one batch, the block
+  is timed again, and any cell that then keeps less than 40 ps, or drives a
+  pin past 250 ps of slew, goes back. The clock network, traced from the
+  ``clk`` and ``cfg_clk`` ports through buffers, inverters and clock gates,
+  is left alone. A first version traced no clock network, slowed 2,894 clock
+  cells and took FF hold to +3.1 ps; it was stopped.
+
+Its log (``5_3_eco.log``)::
+
+  eco: hold round 1, 735 cells swapped
+  eco: 738 cells swapped to a slower flavour for hold
+  eco: 2894 clock cells left alone, 2755 SLVT candidates, 119 put back
+  eco: 2636 SLVT cells returned to LVT
+  timing: SS setup 26.0 ps (tns 0.0), hold 12.7 ps (tns 0.0)
+  timing: FF setup 245.6 ps (tns 0.0), hold 10.0 ps (tns 0.0)
+
+A whole ``signoff run --record -j 6`` of trial 5 from the project checkout
+(commit ``b6bcbae``, which puts this ECO in the flow) ended SIGNOFF PASS with
+29 checks passed and the lock compared:
+
+===========================  ================  ================
+Figure (sign-off)            Trial 4           Trial 5
+===========================  ================  ================
+setup at SS                  +25.82 ps         +25.97 ps
+hold at FF                   +9.98 ps          +9.98 ps
+power on the workload, SS    53.961 mW         53.756 mW
+standard cells, total        19.302 mW         19.098 mW
+leakage, cells and SRAMs     1.901 mW          1.784 mW
+cells                        75,104            75,104
+===========================  ================  ================
+
+The power rows under the total are sums over ``power/instances.tsv`` of
+each run. The seven SRAMs draw 21.158 mW there in both, and sign-off adds
+the specification's 13.5 mW for them on top. The standard cells' leakage
+fell from 0.999 to 0.882 mW and their internal power from 11.559 to
+11.477 mW.
+
+Trial 5 is the layout of release 1.1.
+
+Hold at FF
+----------
+
+The ECO aimed at 11 ps but ended at 10.0 ps by the flow's timing and
+9.98 ps by sign-off's. The worst sign-off path (trial 5, ``func``, FF) is a
+scan hop inside the exposure merge::
+
+  0.1898 ^ u_exposure_merge.active_b[280]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+  0.2298 v u_exposure_merge.active_b[280]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+  0.2301 v u_exposure_merge.g_pending[44].entry_b_q[0]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+  ...
+  0.1758 ^ branch_delay_buffer9118/Y (BUFx2_ASAP7_75t_L)
+  0.2214 ^ u_exposure_merge.g_pending[44].entry_b_q[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  0.0100   slack (MET)
+
+The launching flop is already at the slowest flavour and drives the scan
+input directly, so no data cell is left to swap, and the capture clock
+arrives 31.6 ps after the launch clock through a balancing buffer of the
+clock stage. Three attempts have met the 10 ps target by the flow's timing
+and missed it by 0.02 ps at sign-off: the ECO of trial 4 (target 10 ps),
+the chains reordered by clock arrival (which halved the hold cells but
+leaves the hop between two windows), and trial 5 (target 11 ps). Lifting
+this path needs either a hold cell on the scan input, which means new
+routing on the routed block, or a faster flavour for the capture branch's
+balancing buffer, which moves the clock of every register below that gate.
+Neither was tried.

@@ -123,33 +123,39 @@ outside the four sets were not classed.
 Release 1.1
 -----------
 
-The same script read the layout of release 1.1 (``6_final.odb`` with the
-parasitics of its whole ``signoff run --record``, commit ``9521d3c``).
+The same script read the layout of release 1.1 (``6_final.odb`` of the flow
+of commit ``b6bcbae``, with the parasitics of its whole
+``signoff run --record``).
 
 =====================  ==============  ==============  ==============  ==============
 Paths (worst, ps)      Setup at SS     Hold at FF      SRAM setup, SS  SRAM hold, FF
 =====================  ==============  ==============  ==============  ==============
 clock-gate enable      1 (52.6)        0               0               0
-into SRAM              0               0               20 (203.0)      20 (23.2)
+into SRAM              0               0               20 (183.1)      20 (23.2)
 out of SRAM            0               0               0               0
-scan input             0               39 (10.0)       0               0
+scan input             0               45 (10.0)       0               0
 port                   0               0               0               0
-register to register   49 (25.8)       11 (10.0)       0               0
-slack of the set       25.8 to 53.9    10.0 to 10.2    203.0 to 416.6  23.2 to 25.7
+register to register   49 (26.0)       5 (11.0)        0               0
+slack of the set       26.0 to 53.7    10.0 to 11.2    183.1 to 416.7  23.2 to 26.6
 =====================  ==============  ==============  ==============  ==============
 
 .. code-block:: text
 
-   path_classes:   worst register to register: u_network_sequencer.step_q[23]$_DFF_P_/QN to u_requantizer.g_pipe[1].low_sum_q[9]$_DFF_P_/D, slack 25.8 ps, launch clock 347.7 ps, capture clock 295.6 ps, data 810.8 ps
-   path_classes:   capture minus launch clock over 50 clocked paths: mean -51.4 ps, -132.1 to -42.2 ps
+   path_classes:   worst register to register: u_network_sequencer.step_q[23]$_DFF_P_/QN to u_requantizer.g_pipe[1].low_sum_q[9]$_DFF_P_/D, slack 26.0 ps, launch clock 347.7 ps, capture clock 295.6 ps, data 810.6 ps
+   path_classes:   capture minus launch clock over 50 clocked paths: mean -51.2 ps, -132.1 to -38.5 ps
+   path_classes:   worst scan input: u_exposure_merge.active_b[280]$_DFF_P_/QN to u_exposure_merge.g_pending[44].entry_b_q[0]$_DFF_P_/SI, slack 10.0 ps, launch clock 189.8 ps, capture clock 221.4 ps, data 40.3 ps
    path_classes:   worst into SRAM: u_weight_loader.g_part[0].part_q[28]$_DFF_P_/QN to u_weight_bank0.u_macro/wd_in[28], slack 23.2 ps, launch clock 182.3 ps, capture clock 187.2 ps, data 76.5 ps
 
 The worst setup path starts at the same register as in release 1.0, and its
 capture clock still arrives 52.1 ps before the launch clock (295.6 against
 347.7 ps at SS). Skew still costs every one of the 50 worst setup paths
-42.2 to 132.1 ps, and port paths have left the set. Why these branches
+38.5 to 132.1 ps, and port paths have left the set. Why these branches
 stay apart was not traced further. The hold set is still mostly scan inputs
-(39 of 50), all at the ECO's 10 ps, with the capture clock 10.5 to 60.9 ps
-after the launch clock. The SRAM hold set ends on the weight banks, whose
-clock arrives between 3.5 ps before and 6.2 ps after the registers that
-write them, so the planned lead is absent there.
+(45 of 50), with the worst at the ECO's 10 ps and the capture clock 10.1 to
+49.0 ps after the launch clock. The SRAM hold set ends on the weight banks,
+whose clock arrives between 3.5 ps before and 4.9 ps after the registers
+that write them, so the planned lead is absent there. Setup into the SRAMs
+fell from 203.0 ps on the first release 1.1 layout (``9521d3c``) to
+183.1 ps, because the ECO returned SLVT cells to LVT where setup had room.
+The first layout's sets were otherwise alike: 39 scan inputs in the hold
+set, all at 10.0 to 10.2 ps.
