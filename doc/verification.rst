@@ -274,7 +274,9 @@ The ``mutants`` check passed both bars in every run, and each run ended in
 4.5 to 5.5 minutes. Mutant numbers belong to each draw, so 97 and 101 name
 different mutants in different seeds. These draws exercised the RTL with the
 testbench only. The DRC sampling of the layout under the same seeds is not
-part of them; it passed on all five seeds (run record *Release runs from a clean checkout*, release 1.1).
+part of them; it passed on all five seeds, on the first release 1.1 layout
+and again on the released one (run record *Release runs from a clean
+checkout*).
 
 ====  ============  ============  ==================  ===================
 Seed  General draw  Control draw  Replaced (proved,   Survivors

@@ -126,6 +126,39 @@ Its ``lock`` check passed 2 of 2 items, and every figure it wrote to
 Release 1.1
 -----------
 
+``make signoff`` ran in a fresh clone of commit ``b6bcbae`` placed beside
+the project checkout, so its ``lock`` check compared the locked files, with
+``build/`` linked to an empty folder under ``/var/cache`` and an empty
+``HOME``. The detailed route ran on twelve threads. It took 2 h 05 min 08 s,
+its largest process peaked at 31,114,968 kB of resident memory
+(``/usr/bin/time -v``), and ``make`` exited 0. It ended::
+
+  eco: 2636 SLVT cells returned to LVT
+  timing: SS setup 26.0 ps (tns 0.0), hold 12.7 ps (tns 0.0)
+  timing: FF setup 245.6 ps (tns 0.0), hold 10.0 ps (tns 0.0)
+  CHECK four_state PASS
+  CHECK scan_shift PASS
+  CHECK targets PASS
+  29 passed, 0 failed
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  rebuilt      3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS ajloun_hdr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+(``29 passed, 0 failed`` is the chain check on ``4_cts.odb``.) Every
+figure equals that of the whole ``signoff run --record`` of trial 5 in the
+project checkout (setup +25.97 ps, hold +9.98 ps, 53.756 mW, 580,779 um of
+wire). The clone's final DEF, apart from its header lines, and its final
+netlist are equal byte for byte to those of the checkout's build. This is
+the release run of release 1.1.
+
+Five more DRC draws (``signoff run --only drc --seed N -j 2``, seeds 11 to
+15) on the checkout's build of this layout each passed, in 18 to 23 min
+each, with no judged marker.
+
+First layout of release 1.1
+---------------------------
+
 ``make signoff`` ran in a fresh clone of commit ``9521d3c`` placed beside
 the project checkout, so its ``lock`` check compared the locked files, with
 ``build/`` linked to an empty folder and an empty ``HOME``. The detailed
@@ -142,11 +175,13 @@ Liberty view alone::
 
   fail views/ajloun_hdr_FF.lib: 12 entries differ from build/ajloun_hdr/views/ajloun_hdr_FF.lib: ajloun_hdr/scan_en/timing/related_pin (cfg_clk against clk), ...
 
-The committed view, written from the same layout, relates the ``scan_en``
-arcs to ``clk``, and the clone's to ``cfg_clk``. Both clocks constrain
-``scan_en``, and the view writer chose differently in the two runs. The
-release is therefore open on this item. A fix would write the ``scan_en``
-arcs against one named clock, and was not made.
+Both views hold the same four ``scan_en`` arcs, two to ``clk`` and two to
+``cfg_clk`` with equal figures, but the model writer put them in a
+different order in the two runs, and the check compares the entries in
+order. ``flow/views.tcl`` now sorts the timing groups of each pin by related
+pin and timing type (commit ``e0886e9``); sorted, the clone's FF view and
+the committed one are equal byte for byte. The sort was seen failing on a
+view cut inside a timing group.
 
 Five more DRC draws (``signoff run --only drc --seed N``, seeds 11 to 15)
-on the release 1.1 layout each passed 3 of 3 items, in 17 to 19 min each.
+on this layout each passed 3 of 3 items, in 17 to 19 min each.

@@ -21,7 +21,7 @@ power the macro. The views that a parent design builds against are in
 
 | Release | Commit | Layout built by | Run that built it |
 |---|---|---|---|
-| 1.1 | `9521d3c` (tag `v1.1`) | the flow of `9521d3c` | `make signoff` in a fresh clone of `9521d3c` ([runs/release.rst](runs/release.rst), *Release 1.1*) |
+| 1.1 | `b6bcbae` for the flow and views; its records end at the commit tagged `v1.1` | the flow of `b6bcbae` | `make signoff` in a fresh clone of `b6bcbae` ([runs/release.rst](runs/release.rst), *Release 1.1*) |
 | 1.0 | `4018336` (tag `v1.0`) | the flow of `3dad5c3` | `make signoff` in a fresh clone of `4fb0439`, again from the ECO stage at `3dad5c3` ([runs/release.rst](runs/release.rst), *Release 1.0*) |
 
 Both releases share the frozen RTL of commit `faed8b6`, the outline, the
@@ -31,34 +31,33 @@ commit.
 
 ## Targets
 
-Every figure of release 1.1 comes from the whole `signoff run --record` of the release 1.1 layout in
-the project checkout and `make checks` on the same build (trial 4 of
-[runs/margin.rst](runs/margin.rst)). The fresh-clone `make signoff` of `9521d3c` (build/ empty, beside the
-project checkout) rebuilt the same layout in 1 h 51 min with every recorded
-figure equal and `make checks` passing, but ended SIGNOFF FAIL on `rebuilt`
-alone (see Status).. Release 1.0's figures
-come from its release run, apart from the skew over all registers and the
-hold cells, which `make targets` read from the same release 1.0 build
-(run record *Path classes of the release layout*).
+Every figure of release 1.1 comes from the whole `signoff run --record` of the release 1.1 layout
+(trial 5 of [runs/margin.rst](runs/margin.rst), commit `b6bcbae`) in the
+project checkout, and from `make checks` and `make path-classes` on the same
+build. The fresh-clone `make signoff` of `b6bcbae` is in
+[runs/release.rst](runs/release.rst). Release 1.0's figures come from its
+release run, apart from the skew over all registers and the hold cells,
+which `make targets` read from the same release 1.0 build (run record *Path
+classes of the release layout*).
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
 | Throughput (testbench, workload) | at least 265 Mpixel/s | 265.7 Mpixel/s | 265.7 Mpixel/s |
-| Setup slack at SS, every path | at least 0; release 1.1 at least +20 ps | +2.0 ps | +25.8 ps |
+| Setup slack at SS, every path | at least 0; release 1.1 at least +20 ps | +2.0 ps | +26.0 ps (25.97) |
 | Hold slack at FF, every path | at least 0; release 1.1 at least +10 ps | +2.0 ps | +9.98 ps, **missed by 0.02 ps** |
 | Hold slack at FF, paths that start or end at an SRAM | release 1.1 at least +25 ps (typical-only view, an estimate) | +4.4 ps | +23.2 ps, **missed** |
 | Mean register insertion of `clk` at SS | release 1.1 at most 350 ps | 407.9 ps | 335.2 ps |
-| Power on the workload at SS | release 1.1 no higher than release 1.0 | 53.9 mW (53.915) | 53.96 mW (53.961), **missed by 0.046 mW** |
+| Power on the workload at SS | release 1.1 no higher than release 1.0 | 53.9 mW (53.915) | 53.8 mW (53.756) |
 | Cells, final | ceiling 100,000; release 1.1 no higher than release 1.0 | 75,225 | 75,104 |
-| SLVT share | at most 35% of cells | 4.0% | 4.8% |
+| SLVT share | at most 35% of cells | 4.0% | 1.3% |
 | Outline | 218.700 x 145.800 um, at most 31,887 um2 | 218.700 x 145.800 um, 31,886 um2 | the same |
 | Scan chains | 16, balanced within one flop, each shifted through | 853 or 854 flops | 853 or 854 flops, reordered after the tree |
 | Slice registers after routing | within one row of their sites | 4,992 on their sites | 4,992 on their sites |
 | Clock gating | at least 95% of flops | 95.2% behind 301 ICGs | 95.2% behind 301 ICGs |
 | Clock-pin slew | 60 ps at TT | 45.4 ps | 51.6 ps |
-| Port-register skew | 47.05 ps | 36.2 ps at SS | 22.7 ps at SS |
-| Data slew | 320 ps, no pin within 10% | 287.6 ps at SS | 287.8 ps at SS |
-| Static IR drop | at most 3% per rail | VDD 0.74%, VSS 0.64% | VDD 0.88%, VSS 0.82% |
+| Port-register skew | 47.05 ps | 36.2 ps at SS | 22.7 ps at SS (trial 4; trial 5's clock arrivals differ by under 0.1 ps) |
+| Data slew | 320 ps, no pin within 10% | 287.6 ps at SS | 287.5 ps at SS |
+| Static IR drop | at most 3% per rail | VDD 0.74%, VSS 0.64% | VDD 0.87%, VSS 0.82% |
 | Coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% |
 | Mutants, release draw | 85% overall, 70% in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | DRC and LVS | no error beyond a stock block's | pass, no router marker | pass, no router marker |
@@ -81,36 +80,39 @@ paths that limit each release in [runs/path_classes.rst](runs/path_classes.rst).
 
 ## Status
 
-**Release 1.1** is signed off in the project checkout only. Its layout passed the whole `signoff` run
+**Release 1.1** is signed off. Its layout passed the whole `signoff run --record`
 with 29 checks in the functional and scan shift modes at SS, TT and FF, the
-lock compared, and `make checks` passed; `signoff/pending` is empty. It buys
-margin over release 1.0 with the same RTL, outline, pins and SRAM placement:
-setup at SS went from +2.0 to +25.8 ps and the mean insertion of `clk` from
-407.9 to 335.2 ps at SS, with 121 fewer cells. The fresh-clone `make signoff` of `9521d3c` reproduced the layout and every
-recorded figure (record check 17 of 17, 29 checks passed) but failed the
-`rebuilt` check: its FF Liberty view relates the `scan_en` arcs to
-`cfg_clk` where the committed view, written from the same layout, relates
-them to `clk` (12 entries). The view writer picks the related clock of
-`scan_en`, which both clocks constrain, differently from run to run, so the
-release run is SIGNOFF FAIL on that one item and this is open.
+lock compared, and `make checks` passed; `signoff/pending` is empty.
+A fresh clone of `b6bcbae` rebuilt it with `make signoff` (build/ empty,
+beside the project checkout) in 2 h 05 min and ended SIGNOFF PASS with 30
+checks passed, the lock, the record and the committed views among them,
+and `make checks` passing ([runs/release.rst](runs/release.rst)).
+It buys margin over release 1.0 with the same RTL, outline, pins and SRAM
+placement: setup at SS went from +2.0 to +26.0 ps,
+the mean insertion of `clk` from 407.9 to 335.2 ps at SS, power from 53.915
+to 53.756 mW, and the cells from 75,225 to 75,104.
 
-Three of its own targets are missed, each by a small amount:
+Two of its own targets are missed:
 
-- Hold at FF is +9.98 ps against +10 ps. The ECO mends hold to 10.0 ps by
-  the flow's timing, and sign-off reads 0.02 ps less.
-- Power is 53.961 mW against release 1.0's 53.915 mW. Leakage rose by
-  0.20 mW with 591 more SLVT cells from the setup repair at global route,
-  while internal power fell by 0.16 mW.
+- Hold at FF is +9.98 ps against +10 ps. The ECO aims at 11 ps but stops at
+  10.0 ps by the flow's timing on scan hops whose launching flop is already
+  at the slowest flavour, and sign-off reads 0.02 ps less. Three attempts
+  (ECO targets of 10 and 11 ps, chains reordered by clock arrival) ended
+  there; a hold cell on the scan input or a faster balancing buffer on the
+  capture branch was not tried ([runs/margin.rst](runs/margin.rst), *Hold
+  at FF*).
 - Hold at FF on paths into the SRAMs is +23.2 ps against +25 ps (an
   estimate on typical-only views). The weight banks find no tree net early
   enough within 50 um of their clock pins and lead the registers that write
   them by almost nothing. Three attempts reached 16.0, 23.9 and 23.2 ps
   ([runs/margin.rst](runs/margin.rst)).
 
-An ECO that aims 1 ps above each target and returns SLVT cells with room
-to LVT was written for the first two but not run through, because the
-release run had to start (run record *Timing margin of release 1.1*,
-section *Not done*).
+The first release 1.1 layout (flow of `9521d3c`) was signed off in the
+project checkout with 53.961 mW, 0.046 mW over release 1.0, and its
+fresh-clone run failed `rebuilt` because the view writer wrote the two
+clocks' `scan_en` arcs in either order. The views now sort each pin's
+timing groups, and the ECO returns SLVT cells with room to LVT
+(2,636 cells).
 
 What stays open or rests on estimates, in both releases:
 
@@ -120,8 +122,8 @@ What stays open or rests on estimates, in both releases:
   draws them. Five more draws on release 1.1 are listed in
   [doc/verification.rst](doc/verification.rst). LVS takes the SRAMs as black
   boxes.
-- The worst data slew, 287.8 ps at a scan input of `u_exposure_merge`, lies
-  only 0.2 ps under 288 ps, 10% under the limit.
+- The worst data slew, 287.5 ps at a scan input of `u_exposure_merge`, lies
+  only 0.5 ps under 288 ps, 10% under the limit.
 - Mutant 107 of the release draw survives, as do the survivors of other
   draws, each listed in doc/verification.rst with what would catch it.
 - The Liberty views carry no OCV and one clock-to-output per output, and
