@@ -263,3 +263,73 @@ covers it.
        ``make tree-chains`` traces the chains on ``4_cts.odb``.
      - ``make tree-chains``, the scan shift simulation on ``4_cts.odb`` and
        on the final netlist, and port skew in sign-off.
+
+Test release
+------------
+
+The plan for release 1.2 (tests for the surviving mutants of the seeded
+draws and a rule for both resets together, on the RTL and layout of release
+1.1) was read against the interface, the testbench and the mutant records.
+Each case was settled before the tests were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - A rule that an abandoned access never takes effect cannot hold. A
+       write in flight when ``cfg_rst_n`` falls two cycles into a core reset
+       is served in the first cycle after the core reset, before the
+       configuration reset has crossed, as the interface requires of an
+       access that arrives during a core reset.
+     - serious
+     - The rule is stated within a window. The master lowers ``reg_req``
+       during the configuration reset, and ``rst_n`` is still low at the
+       sixth ``cfg_clk`` edge after ``cfg_rst_n`` falls. Outside it, each
+       reset's own rule applies.
+     - ``handshake_reset``, 42 accesses with both resets in either order,
+       which catches mutant 12/105.
+   * - TR-2
+     - An ``IRQ_STATUS`` clear swept across an event cannot fail on a design
+       that clears three cycles later, and a checker strict enough to fail
+       it also fails the frozen RTL.
+     - serious
+     - The repeated access is shown through ``COMMIT``. An idle frame start
+       is swept over the write, and the frame's values and the read-back of
+       ``COMMIT`` must agree.
+     - ``registers``, 32 frame starts one ``clk`` cycle apart, which catches
+       mutant 11/22.
+   * - TR-3
+     - Keeping a failing test in ``tb/`` and its fix in ``eco/`` fails the
+       frozen configuration's testbench and gate-level checks on every
+       landing, and one set of committed views cannot match two layouts.
+     - serious
+     - A test that fails on the frozen RTL goes, with its fix, into patches
+       in ``eco/`` only. ``tb/`` keeps the testbench that passes the frozen
+       RTL, and an ECO layout is a job of its own.
+     - No new test failed on the frozen RTL, so ``eco/`` was not needed.
+   * - TR-4
+     - Weight sets that drive every layer-3 tap below -128 clamp each
+       estimate to 0, so a wrong clamp on one tap does not reach the output,
+       and magnitudes of 256 and above never reach the clamp term under
+       test.
+     - serious
+     - One tap per frame rounds to -150 to -214 while the rest of its kernel
+       keeps the estimate in range. The case generator fails unless the
+       output changes when that tap wraps instead of saturating.
+     - The ``clamp`` case in ``levels``, which catches mutant 13/27.
+   * - TR-5
+     - The lock still held release 1.1's testbench, so any testbench change
+       failed the lock check, and a relock with the new testbench makes a
+       fresh-clone run of an earlier release fail its lock check.
+     - serious
+     - The testbench is left out of the locked files for this release.
+       An earlier release is re-run against the locked files of its time,
+       or outside the parent folder of the lock.
+     - The fresh-clone ``make signoff`` of release 1.2, and the release
+       notes in the README.

@@ -209,7 +209,8 @@ Core reset and an access in flight          See below.
 Resets
 ------
 
-Each reset acts alone and leaves the other domain running.
+Each reset acts on its own domain and leaves the other domain running. Both
+together are described at the end of this section.
 
 The core reset (``rst_n``) takes the core domain into reset on the second or
 third ``clk`` edge after ``rst_n`` falls, and out of it on the fourth or fifth
@@ -235,6 +236,34 @@ acknowledge is given for it. The core side sees the request fall and returns
 to idle. After the reset the master starts again, and a request that is still
 held high is served as a new access once ``reg_ack`` has been low for the
 handshake.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+The core cannot see a configuration reset before the fall of the request has
+crossed to it. An access that is in flight when ``cfg_rst_n`` falls can
+therefore still be served by the core, and if the core is in reset at that
+time, it is served in the first cycle after the core reset ends, as the core
+reset's own rule requires. The outcome is fixed when both of these hold:
+
+* the master lowers ``reg_req`` while ``cfg_rst_n`` is low, and raises no new
+  request until both resets have ended, and
+* ``rst_n`` is low at the sixth rising edge of ``cfg_clk`` after
+  ``cfg_rst_n`` falls. It may fall before or after ``cfg_rst_n``.
+
+Then, after both resets, every register holds its reset value and no
+register keeps the abandoned write. An abandoned read has no other effect
+than its missing acknowledge, and no acknowledge is given for either. The
+merge tables have no defined contents, as after any core reset. An access
+that was acknowledged before the configuration domain entered reset is not
+abandoned, and its result stands.
+
+Six cycles of ``cfg_clk`` cover the two or three edges that the configuration
+domain takes to enter reset, the edge that lowers the request, and the three
+``clk`` edges in which the core sees it fall and clears its side of the
+handshake, at the specified clock periods. When ``rst_n`` rises earlier, each
+reset's own rule applies, and an abandoned write can land after the core
+reset.
 
 Scan
 ----

@@ -202,6 +202,42 @@ Entries 0 to 7 are layer-1 channels 0 to 7, entries 8 to 15 are layer-2
 channels 0 to 7, and entries 16 to 33 are taps 0 to 17. Words 25 to 63 are
 stored and never read. Bits marked zero are ignored.
 
+What the testbench must show
+----------------------------
+
+The testbench drives the block at its ports alone and compares every output
+quad with the reference model. Between them, its runs must show each item
+below. :doc:`verification` says which run shows each one.
+
+========================  =====================================================================
+Item                      What must be shown
+========================  =====================================================================
+Frame sizes               Widths and heights of 2, odd and even widths and heights, and a frame
+                          of odd width and odd height with the next frame queued behind it.
+Edges                     Distinct values at all four edges and corners, and every zigzag
+                          phase.
+Layer limits              Every channel of layers 1 and 2 reaches 0 and 255. Every layer-3 tap
+                          reaches -128 alone, from a rounded value of -129 to -255, in a frame
+                          whose kernel keeps the estimate inside 0 to 4095 and whose
+                          exposures have non-zero gains and table weights.
+Requantization            Every parameter entry at shifts of 1 to 5, with values that vary
+                          over the frame and never reach a limit.
+Kernel apply and merge    Both limits of kernel apply, the black level above many pixels, and
+                          gains up to 4095 on bright and random pixels.
+Weight sets               Every rule of the weight stream, the last beat of a set at a frame
+                          start, and the first beat of a new set offered in every cycle
+                          around a frame start that swaps in a pending set.
+Register port             Every register and field, refused accesses, the interrupt level,
+                          ``COMMIT`` against a frame start in every ``clk`` cycle of the write,
+                          and a master that holds ``reg_req`` for 0 to 3 ``cfg_clk`` cycles
+                          after ``reg_ack``.
+Resets                    Each reset alone in mid-traffic, an access in the first cycle after
+                          each, and both resets together within the window of the interface
+                          rule, for a read and a write, with either reset first.
+Throughput                Output beats 16 cycles apart with the input never starved and the
+                          output never blocked.
+========================  =====================================================================
+
 Quad slot and schedule
 ----------------------
 
@@ -360,8 +396,8 @@ The handshake outputs are cleared by the same signal. The ports therefore
 close on the edge on which the logic behind them enters reset, and no
 asynchronous edge reaches a neighbour's synchronous input. The four flops
 inside the ``reset_sync`` instances are kept out of the scan chains, because
-no ASAP7 scan flop has an asynchronous clear. What each reset alone does at
-the ports is given in :doc:`interface`.
+no ASAP7 scan flop has an asynchronous clear. What each reset does at the
+ports, alone and together with the other, is given in :doc:`interface`.
 
 In the ``shift`` mode ``scan_en`` is 1 and both clocks run from their ports
 at the shift period given in the table above. There are 16 scan chains,

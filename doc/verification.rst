@@ -112,14 +112,19 @@ Run                  What it does                                         Review
 ``weight_swap``      Set A, a frame, set B loaded during that frame,      DR-3             Pending flag, bank swap
                      then two frames that must both run on B. Checks
                      ``STATUS`` with B pending and after the swaps.
-``edges``            A 2-quad-wide stripe, a 2-row frame, distinct        DR-4, DR-15,     Edge rules of both kinds
-                     values at all four edges and corners, and every      DR-16
+``edges``            A 2-quad-wide stripe, a 2-row frame, distinct        DR-4, DR-15,     Edge rules of both kinds,
+                     values at all four edges and corners, and every      DR-16            frame sizes
                      zigzag phase with pixels below the black level.
-``levels``           Black level above many pixels, all-zero and          DR-15            Arithmetic limits
-                     all-4095 frames, saturated long and medium
+                     Then the ``odd`` case, with each frame queued
+                     behind the one before while that one runs.
+``levels``           Black level above many pixels, all-zero and          DR-15, TR-4      Arithmetic limits,
+                     all-4095 frames, saturated long and medium                            requantization
                      exposures, random data that reaches both
-                     limits of every layer and of kernel apply, and
-                     gains up to 4095 on bright and random pixels.
+                     limits of layers 1 and 2 and of kernel apply,
+                     gains up to 4095 on bright and random pixels,
+                     the negative limit of every layer-3 tap
+                     (``clamp``) and every parameter entry at shifts
+                     of 1 to 5 (``shifts``).
 ``core_reset``       ``rst_n`` alone in mid-frame with a beat held at     DR-7, DR-14,     Core reset at the ports,
                      the output and every port offered a transfer at      DR-17            discard after reset, access
                      every edge. A register read issued in the reset                       during reset
@@ -134,27 +139,40 @@ Run                  What it does                                         Review
                      write held through the reset, and a sweep of the
                      reset over 16 points of a read and a write, must
                      all end with the right value.
-``handshake_reset``  ``rst_n`` at 20 points from before the request to    DR-12            Core reset and an access in
-                     after the acknowledge has fallen, for a read and                      flight
+``handshake_reset``  ``rst_n`` at 20 points from before the request to    DR-12, TR-1      Core reset and an access in
+                     after the acknowledge has fallen, for a read and                      flight, both resets together
                      for a write of ``FRAME_HEIGHT``. The value must be
                      the pre-reset one or the reset one, never a mix.
                      An access acknowledged before the reset must give
                      the pre-reset result, and one issued in the reset
-                     must be served after it.
-``weight_rules``     Short and long sets, a cut set that clears the       DR-3, DR-13      Every weight-set rule and the
-                     pending flag, a set that overwrites a pending one,                    set completion meeting a frame
-                     and a second set started before the first frame,                      start
+                     must be served after it. Then both resets in
+                     42 steps, either first, within the window of the
+                     interface rule. No acknowledge may follow and
+                     every register must read its reset value.
+``weight_rules``     Short and long sets, a cut set that clears the       DR-3, DR-13      Every weight-set rule, the set
+                     pending flag, a set that overwrites a pending one,                    completion and a new set
+                     and a second set started before the first frame,                      meeting a frame start
                      which must hold that frame. Then the last beat of
                      a set is swept over 10 points around a frame
                      start. That frame may run on either set but never
                      a mix, and the next frame must run on the new one.
-``registers``        Reset values, every field, refused accesses          DR-5, DR-18      Register map, refusals, W1C,
-                     (unlisted addresses, read-only writes, values out                     interrupt level, commit
+                     Last, the first beat of a new set is swept over 14
+                     cycles around a frame start with a set pending. A
+                     frame on the pending set needs exactly one cycle
+                     of ``wgt_tready`` at 0, and a frame on the active
+                     set none.
+``registers``        Reset values, every field, refused accesses          DR-5, DR-18,     Register map, refusals, W1C,
+                     (unlisted addresses, read-only writes, values out    TR-2             interrupt level, commit, handshake
                      of range), ignored bits, all 128 table entries,
                      W1C and the interrupt level, an event against its
                      clear, ``ENABLE`` holding a frame, ``COMMIT``
                      standing through a write of 0, updates without a
-                     commit, and a commit written while idle.
+                     commit, a commit written while idle, and accesses
+                     with ``reg_req`` held 0 to 3 cycles after
+                     ``reg_ack``. Last, an idle frame start is swept
+                     over a ``COMMIT`` write in 32 steps of one ``clk``
+                     cycle. A frame on the new gains must leave
+                     ``COMMIT`` at 0, and one on the old gains at 1.
 ``stream_errors``    Stray quads before any frame and between frames,     DR-17            Framing errors, discard
                      a second ``raw_tuser``, a ``raw_tlast`` on the
                      wrong column and two missing ones. Every frame
@@ -167,11 +185,13 @@ runs, not by the testbench.
 Results
 -------
 
-The testbench was run through the sign-off command in the release run
-(run record *Release runs from a clean checkout*, release 1.0), on the frozen RTL of
-commit ``faed8b6``. The ``bench`` check passes 16 of 16 items, and the
-twelve runs take 6.1 s of simulation together. The table below gives each
-run's result there, and the figures of the ``workload`` run.
+The release 1.2 testbench was run through the sign-off command with
+``--only lock,design,bench,coverage`` on the frozen RTL of commit
+``faed8b6``. The ``bench`` check passes 16 of 16 items, and the twelve runs
+take 5.2 s of simulation together. The table below gives each run's result
+there, with the figures of the ``workload`` run and the outcomes that each
+sweep reached. The ``workload`` run and its case are unchanged from release
+1.0, and its figures are the same.
 
 ===================  ======  =========================================================
 Run                  Result  Figures and notes
@@ -181,15 +201,24 @@ Run                  Result  Figures and notes
 ``back_pressure``    pass    seed 1
 ``back_to_back``     pass
 ``weight_swap``      pass
-``edges``            pass
-``levels``           pass    ``levels``, ``noise`` and ``gains`` cases
+``edges``            pass    ``odd`` with each frame queued behind the one before
+``levels``           pass    ``levels``, ``noise``, ``gains``, ``clamp`` and ``shifts``
+                             cases, 92,296 cycles
 ``core_reset``       pass
 ``config_reset``     pass
-``handshake_reset``  pass    both outcomes (served before and after the reset) reached
-``weight_rules``     pass    6 of 10 sweep points took the new set, 4 the old
-``registers``        pass
+``handshake_reset``  pass    32 accesses served before the reset and 8 after. Both
+                             resets: 42 accesses abandoned, none acknowledged before
+                             the configuration reset
+``weight_rules``     pass    last beat: 6 of 10 sweep points took the new set, 4 the
+                             old. First beat: 12 of 14 frames swapped, 2 kept the
+                             active set, and 2 beats met the cycle of a swap
+``registers``        pass    ``COMMIT`` sweep: 23 of 32 frames on the new gains, 9 on
+                             the old
 ``stream_errors``    pass
 ===================  ======  =========================================================
+
+The release 1.1 testbench passed the same 16 items in the release run (run
+record *Release runs from a clean checkout*, release 1.0) in 6.1 s.
 
 Earlier RTL broke one interface rule, which was fixed in ``569d482``. A
 frame start that had to wait (``ENABLE`` at 0, or no complete set) was taken
@@ -219,7 +248,15 @@ Commit       General draw  Control draw  Survivors   Coverage
                                                      99.7% branches
 release      30 of 30      19 of 20      107 (102)   99.8% lines,
                                                      99.7% branches
+1.2 tests    30 of 30      19 of 20      107         100% lines,
+                                                     100% branches
 ===========  ============  ============  ==========  ====================
+
+The row *1.2 tests* is the default draw run alone on the release 1.2
+testbench, with the coverage of the run in *Results*. Its survivor 107 is the
+weight loader's mark of the inactive bank, discussed below. Coverage rose to
+every line (958) and branch (388). Which of the new checks reached the last
+few was not traced.
 
 Mutants 17 (``hdr_tvalid`` without its reset gate) and 90 (no reset on the
 front end's output valid flop) survived an earlier draw. Both are caught by
@@ -263,7 +300,8 @@ Other draws
 
 The default draw is one sample of the RTL, and you can draw another with
 ``--seed N``. The mutant check was run alone for seeds 11 to 15 on the frozen
-RTL of commit ``faed8b6``, with the testbench unchanged, one seed at a time:
+RTL of commit ``faed8b6``, one seed at a time, first with the release 1.1
+testbench and then with the release 1.2 testbench:
 
 .. code-block:: text
 
@@ -271,101 +309,98 @@ RTL of commit ``faed8b6``, with the testbench unchanged, one seed at a time:
 
 The ``mutants`` check passed both bars in every run, and each run ended in
 ``SIGNOFF PARTIAL`` because ``--only`` leaves the other checks out. A run took
-4.5 to 5.5 minutes. Mutant numbers belong to each draw, so 97 and 101 name
-different mutants in different seeds. These draws exercised the RTL with the
-testbench only. The DRC sampling of the layout under the same seeds is not
-part of them; it passed on all five seeds, on the first release 1.1 layout
-and again on the released one (run record *Release runs from a clean
-checkout*).
+about 5 minutes. Mutant numbers belong to each draw, so 97 and 101 name
+different mutants in different seeds. The new testbench draws the same
+mutants, because the draw depends on the RTL alone. These draws exercised the
+RTL with the testbench only. The DRC sampling of the layout under the same
+seeds is not part of them. It passed on all five seeds, on the first release
+1.1 layout and again on the released one (run record *Release runs from a
+clean checkout*).
 
-====  ============  ============  ==================  ===================
-Seed  General draw  Control draw  Replaced (proved,   Survivors
-                                  set aside)
-====  ============  ============  ==================  ===================
-11    28 of 30      19 of 20      5, 4                20, 22, 97
-12    30 of 30      18 of 20      1, 1                105, 108
-13    26 of 30      19 of 20      2, 1                0, 26, 27, 29, 97
-14    29 of 30      17 of 20      3, 3                9, 93, 95, 101
-15    28 of 30      18 of 20      1, 0                13, 14, 97, 101
-====  ============  ============  ==================  ===================
+====  ==================  =========  ============  ============  ===================
+Seed  Replaced (proved,   Testbench  General draw  Control draw  Survivors
+      set aside)
+====  ==================  =========  ============  ============  ===================
+11    5, 4                1.1        28 of 30      19 of 20      20, 22, 97
+\                         1.2        29 of 30      19 of 20      20, 97
+12    1, 1                1.1        30 of 30      18 of 20      105, 108
+\                         1.2        30 of 30      20 of 20      none
+13    2, 1                1.1        26 of 30      19 of 20      0, 26, 27, 29, 97
+\                         1.2        28 of 30      19 of 20      0, 26, 97
+14    3, 3                1.1        29 of 30      17 of 20      9, 93, 95, 101
+\                         1.2        29 of 30      17 of 20      9, 93, 95, 101
+15    1, 0                1.1        28 of 30      18 of 20      13, 14, 97, 101
+\                         1.2        28 of 30      20 of 20      13, 14
+====  ==================  =========  ============  ============  ===================
 
-The general figures are 86.7 to 100% against a bar of 85%, and the control
-figures 85 to 95% against 70%. Every survivor was read against the RTL and the
-testbench, and the table below says what would catch it.
+With the release 1.2 testbench the general figures are 93.3 to 100% against a
+bar of 85%, and the control figures 85 to 100% against 70%. Every survivor was
+read against the RTL and the testbench. The seven that lacked a test are now
+caught, each by the check written for its rule, and the runs' own error lines
+name the check.
 
-======  ======================================  ============================================  =============
-Mutant  Change                                  What would catch it                           Kind
-======  ======================================  ============================================  =============
-11/20   ``command_write_q`` stuck at 1 at       Nothing at the ports                          Equivalence
-        ``we_in`` of ``u_raw_rows1``                                                          argument
-11/22   ``~busy_q`` stuck at 1 in ``capture``   An ``IRQ_STATUS`` clear swept against a       Missing test
-                                                single event so that the event lands in the
-                                                three ``clk`` cycles after the clear
-11/97   Lost reset of                           Nothing at the ports                          Equivalence
-        ``u_weight_loader.load_delay_q``                                                      argument
-12/105  ``reset`` stuck at 0 in                 Both resets during a write, then a read of    Missing test
-        ``handshake_clear``                     the register
-12/108  Bit 9 of ``input_row_q`` inverted on    A frame of odd width and odd height (for      Missing test
-        every counted quad                      example 5 by 3) with the next frame queued
-                                                behind it
-13/0    ``g_collect[1].hits[0]`` stuck at 0 in  Nothing at the ports                          Equivalence
-        ``|hits``                                                                             argument
-13/26   Sign bit of the select index in         Nothing in Verilator                          Equivalence
-        ``centre[12*pixel +: 12]`` inverted                                                   in simulation
-13/27   ``|result_q[6:0]`` stuck at 0 in the    Layer-3 taps below -128 on pipe 3 (taps 2,    Missing test
-        clamp of pipe 3                         6, 10, 14 and 17) with a rounded magnitude
-                                                of 129 to 255
-13/29   ``a[5]`` stuck at 0 in a carry-select   Entries on pipe 0 with a shift of 1 to 5 and  Missing test
-        block of pipe 0's magnitude adder       values that vary without saturating
-13/97   ``frame_count_q[9]`` stuck at 0         512 frames after a core reset                 Long counter
-14/9    Bit 41 of the zero row in ``column_q``  Nothing at the ports                          Equivalence
-        set                                                                                   argument
-14/93   ``layer3_in_frame_q`` held at 1         Nothing at the ports                          Equivalence
-        between slot ends                                                                     argument
-14/95   ``raw_column_valid`` stuck at 1 out of  Nothing at the ports                          Equivalence
-        reset                                                                                 argument
-14/101  ``frame_count_q[9]`` stuck at 0 at the  513 frames after a core reset                 Long counter
+======  ======================================  ==============================================  =============
+Mutant  Change                                  Caught by (run: first error line)               Kind
+======  ======================================  ==============================================  =============
+11/20   ``command_write_q`` stuck at 1 at       Survives                                        Equivalence
+        ``we_in`` of ``u_raw_rows1``                                                            argument
+11/22   ``~busy_q`` stuck at 1 in ``capture``   ``registers``: the frame ran on the committed   Caught
+                                                values, but ``COMMIT`` still reads 1 (steps 9
+                                                to 11 of the sweep)
+11/97   Lost reset of                           Survives                                        Equivalence
+        ``u_weight_loader.load_delay_q``                                                        argument
+12/105  ``reset`` stuck at 0 in                 ``handshake_reset``: ``FRAME_HEIGHT`` reads     Caught
+        ``handshake_clear``                     the abandoned write (123) after both resets,
+                                                expected 438
+12/108  Bit 9 of ``input_row_q`` inverted on    ``edges``: frame 1 of ``odd`` never applies     Caught
+        every counted quad                      its ``COMMIT``, and 44 output quads are
+                                                missing
+13/0    ``g_collect[1].hits[0]`` stuck at 0 in  Survives                                        Equivalence
+        ``|hits``                                                                               argument
+13/26   Sign bit of the select index in         Survives                                        Equivalence
+        ``centre[12*pixel +: 12]`` inverted                                                     in simulation
+13/27   ``|result_q[6:0]`` stuck at 0 in the    ``levels``: the ``clamp`` frame of tap 2        Caught
+        clamp of pipe 3                         mismatches from its first quad
+13/29   ``a[5]`` stuck at 0 in a carry-select   ``levels``: frame 0 of ``shifts`` mismatches    Caught
+        block of pipe 0's magnitude adder       from its first quad
+13/97   ``frame_count_q[9]`` stuck at 0         Survives (512 frames after a core reset)        Long counter
+14/9    Bit 41 of the zero row in ``column_q``  Survives                                        Equivalence
+        set                                                                                     argument
+14/93   ``layer3_in_frame_q`` held at 1         Survives                                        Equivalence
+        between slot ends                                                                       argument
+14/95   ``raw_column_valid`` stuck at 1 out of  Survives                                        Equivalence
+        reset                                                                                   argument
+14/101  ``frame_count_q[9]`` stuck at 0 at the  Survives (513 frames after a core reset)        Long counter
         incrementer input
-15/13   ``u_feature_window.write_q`` stuck at   Nothing at the ports                          Equivalence
-        1, at both feature-row macros                                                         argument
-15/14   The same at ``we_in`` of                Nothing at the ports                          Equivalence
-        ``u_feature_rows1`` alone                                                             argument
-15/97   ``wgt_tready`` stuck at 1 in            The first beat of a new set swept over the    Missing test
-        ``loader_wgt_tready & ~core_reset_q``   cycles after a frame start that swaps in a
-                                                pending set
-15/101  ``~req_pin_q`` stuck at 1 in            A master that holds ``reg_req`` for some      Missing test
-        ``release_ack``                         ``cfg_clk`` cycles after ``reg_ack``
-======  ======================================  ============================================  =============
+15/13   ``u_feature_window.write_q`` stuck at   Survives                                        Equivalence
+        1, at both feature-row macros                                                           argument
+15/14   The same at ``we_in`` of                Survives                                        Equivalence
+        ``u_feature_rows1`` alone                                                               argument
+15/97   ``wgt_tready`` stuck at 1 in            ``weight_rules``: the frame ran on the pending  Caught
+        ``loader_wgt_tready & ~core_reset_q``   set with no cycle of ``wgt_tready`` at 0
+                                                (step 2 of the first-beat sweep on)
+15/101  ``~req_pin_q`` stuck at 1 in            ``registers``: ``reg_ack`` fell with            Caught
+        ``release_ack``                         ``reg_req`` held after the access to
+                                                ``BLACK_LEVEL``
+======  ======================================  ==============================================  =============
 
-Seven survivors need a test that the testbench does not have. Three are in
-the register port. Mutant 11/22 repeats every access three ``clk`` cycles
-after the first. Only a W1C clear or a ``COMMIT`` write can show that, and only
-when an event or a frame start falls between the two. In the ``registers``
-run the discards go on around the clear, so the bit is set again after either
-clear. Mutant 12/105 keeps an access that ``cfg_rst_n`` abandoned pending
-through a core reset, so that its write lands after the reset. This needs both
-resets within a few core cycles. The specification describes each reset
-alone, so it must state the result of the two together before such a test can
-be written. Mutant 15/101 lowers ``reg_ack`` one ``cfg_clk`` cycle after
-raising it. The testbench's master lowers ``reg_req`` on the first falling
-edge after ``reg_ack``, so the early fall never meets a high request.
-
-Mutant 12/108 makes ``input_row_q`` carry the parity of the counted quads in
-bit 9. At the last column of a row that parity is even when the width is even.
-Every case has an even width, so the input still closes after the last quad
-of each frame. Mutant 15/97 shows ``wgt_tready`` high in the one cycle after a
-bank swap, so that a beat offered then is counted by the source and dropped by
-the loader. No run offers a beat in that cycle, because the ``weight_rules``
-sweep moves the last beat of a set and not the first beat of the next.
-
-Mutants 13/27 and 13/29 need requantizer values that no case has. By the
-reference model, no layer-3 tap in any case falls below -128, so the negative
-clamp is never reached. Mutant 13/29 lowers pipe 0's magnitude by 32 when bit
-5 of one operand and the carry into bit 4 are both 1, which shows mainly at a
-small shift. The cases give pipe 0 shifts of 11 to 20, apart from three taps
-of ``noise`` at a shift of 1 that keep one value each over the frame. A model
-of the adder, run outside the repository, changes about 4.5% of the results
-for varying values at a multiplier of 1 and a shift of 1.
+Each new check follows a rule of :doc:`specification` or :doc:`interface`
+rather than the mutant. Mutant 11/22 repeats every access three ``clk``
+cycles after the first. A repeated ``IRQ_STATUS`` clear cannot be told from a
+later clear, because the interface fixes no core cycle for the clear within
+the access. A repeated ``COMMIT`` write can, because a frame that starts
+between the two writes runs on the new values and leaves ``COMMIT`` set.
+Mutant 12/105 keeps an access that ``cfg_rst_n`` abandoned pending through a
+core reset, so that its write lands after the reset, which the two-reset rule
+of the interface forbids within its window. Mutant 15/101 lowers ``reg_ack``
+one ``cfg_clk`` cycle after raising it, which a master that holds
+``reg_req`` meets. Mutant 12/108 makes ``input_row_q`` carry the parity of
+the counted quads in bit 9, which shows only when a frame holds an odd number
+of quads. Mutant 15/97 shows ``wgt_tready`` high in the cycle after a bank
+swap, so that a beat offered then is counted by the source and dropped by the
+loader. Mutants 13/27 and 13/29 need the ``clamp`` and ``shifts`` cases, in
+which each tap reaches -128 from -150 to -214 and each parameter entry runs
+at shifts of 1 to 5.
 
 Mutants 13/97 and 14/101 sit in ``FRAME_COUNT`` bit 9, which is first set by
 frame 512, and 14/101 shows only from frame 513. The runs read ``FRAME_COUNT``
@@ -428,7 +463,10 @@ testbench's time budget, ``FRAME_COUNT`` is not taken through its wrap at
 65,536 frames, and frame heights above 16 rows and widths between 32 and 256
 other than the workload's are not run. Every run keeps ``cfg_clk`` at the
 specified 4 ns, so a configuration clock faster than the core clock is not
-exercised. Every case has an even frame width. The ``levels`` and ``noise``
-cases are meant to reach both limits of every layer, but by the reference
-model no layer-3 tap of the requantizer's fourth pipe falls below -128 in any
-case, so the negative limit of that pipe is not reached.
+exercised, and the six-cycle window of the two-reset rule is shown at the
+specified clock periods only. The positive limit of layer 3 (127) is reached
+by taps 4, 9, 10 and 17 alone, all in the ``noise`` case, by the reference
+model. The other fourteen taps never exceed 127 before the clamp in any case.
+In the ``clamp`` case, 8 of the 864 estimates of the kernels under test still
+fall below 0 and clamp there. Every pixel of that case changes under a
+wrapped tap, so each frame still shows its tap's clamp.

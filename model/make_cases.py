@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Ajloun-HDR test vectors
 
+import copy
 import math
 import os
 import random
@@ -12,8 +13,8 @@ import ajloun_hdr as model
 HEADER = "// made by model/make_cases.py, rebuild with make cases"
 
 # Sizes of the testbench's arrays
-MAX_FRAMES = 8
-MAX_SETS = 4
+MAX_FRAMES = 20
+MAX_SETS = 20
 MAX_QUADS = 4096
 FRAME_WORDS = 16
 
@@ -31,6 +32,11 @@ GAINS = (16, 64, 256)
 # Tap targets per window position (k = 0..8), each summing to 64
 KERNEL_A = (2, 6, 2, 6, 32, 6, 2, 6, 2)
 KERNEL_B = (1, 7, 1, 7, 32, 7, 1, 7, 1)
+
+# Requantized ranges that the shifts case aims for
+SHIFT_FEATURES = (20, 200)
+SHIFT_CENTRE = (40, 120)
+SHIFT_OUTER = (-90, 90)
 
 
 # Scenes and frames
@@ -187,6 +193,52 @@ def describe(weights, v_frame):
     taps = model.layer3(model.layer2(features, weights), weights)
     sums = [sum(quad[:9]) for row in taps for quad in row] + [sum(quad[9:]) for row in taps for quad in row]
     return "layer 1 at a limit %.0f%%, kernel sums %d..%d" % (100 * clipped, min(sums), max(sums))
+
+
+# Requantizer checks
+
+def unclamped(accumulators, parameters):
+    return [[[model.rshift(value * parameters[n][1], parameters[n][2]) for n, value in enumerate(quad)]
+             for quad in row] for row in accumulators]
+
+
+def network_values(v_frame, weights):
+    """Requantized values of the three layers after rounding and before the clamp."""
+    act = model.activations(v_frame)
+    first = unclamped(model.layer1_accumulators(act, weights), weights.layer_parameters(0, 8))
+    features = model.layer1(act, weights)
+    second = unclamped(model.layer2_accumulators(features, weights), weights.layer_parameters(8, 8))
+    features = model.layer2(features, weights)
+    third = unclamped(model.layer3_accumulators(features, weights), weights.layer_parameters(16, 18))
+    return first, second, third
+
+
+def entry_values(values, n):
+    return [quad[n] for row in values for quad in row]
+
+
+def wrapped_taps(v_frame, weights, tap):
+    """Taps of a block whose negative clamp of one tap wraps instead of saturating."""
+    taps = model.network(v_frame, weights)
+    for y, row in enumerate(network_values(v_frame, weights)[2]):
+        for x, quad in enumerate(row):
+            if -255 <= quad[tap] <= -129:
+                taps[y][x][tap] = quad[tap] + 256
+    return taps
+
+
+def merged(v_frame, taps, settings):
+    estimates = model.kernel_apply(v_frame, taps, settings.phase)
+    return [[model.merge_quad(v_frame[y][x], estimates[y][x], model.quad_exposures(x, y, settings.phase),
+                              settings.gains, settings.table_a, settings.table_b)
+             for x in range(len(v_frame[0]))]
+            for y in range(len(v_frame))]
+
+
+def unclamped_fraction(v_frame, taps, settings):
+    estimates = model.kernel_apply(v_frame, taps, settings.phase)
+    estimates = [value for row in estimates for quad in row for value in quad]
+    return sum(0 < value < model.PIXEL_MAX for value in estimates) / len(estimates)
 
 
 # Merge tables
@@ -433,8 +485,185 @@ def gains():
     return case
 
 
+def odd():
+    case = Case("odd", 112)
+    first = trained_set(case)
+    second = trained_set(case)
+
+    # Keep the tables, and the set of the first two frames, so that each frame can be queued behind the last
+    case.add_frame(scene_frame(case, 5, 3, 0, 48), settings(5, 3, 48, 0), first)
+    case.add_frame(scene_frame(case, 7, 5, 2, 20), settings(7, 5, 20, 2, gains=(20, 70, 240)), first)
+    case.add_frame(scene_frame(case, 3, 3, 1, 100), settings(3, 3, 100, 1, gains=(16, 60, 250)), second)
+    return case
+
+
+def clamp_set(base, tap):
+    """Taps fixed by their biases, with one tap driven to -150..-214 before the clamp."""
+    weights = copy.deepcopy(base)
+    first = tap - tap % 9
+    centre = first + 4
+    targets = list(KERNEL_A + KERNEL_B)
+
+    # Keep the kernel near unity gain with the tap at -128
+    for t in range(first, first + 9):
+        targets[t] = 127 if t == centre else 24 if tap == centre else 10
+    for t in range(model.TAPS):
+        weights.w3[t] = [0] * model.FEATURES
+        weights.bias[16 + t] = targets[t]
+        weights.multiplier[16 + t] = 1
+        weights.shift[16 + t] = 0
+
+    # Keep the tap above -256, because larger magnitudes take the overflow flag and not the sign path
+    weights.w3[tap][tap % model.FEATURES] = -1
+    weights.bias[16 + tap] = -600
+    weights.shift[16 + tap] = 2
+    return weights
+
+
+def check_clamp(raw_frame, settings, weights, tap):
+    v_frame = model.subtract_black(raw_frame, settings.black_level)
+    values = network_values(v_frame, weights)[2]
+    wrapped = [sum(-255 <= value <= -129 for value in entry_values(values, t)) for t in range(model.TAPS)]
+    if not wrapped[tap]:
+        raise model.ModelError("clamp: tap %d never falls in -255..-129" % tap)
+    if sum(wrapped) != wrapped[tap]:
+        raise model.ModelError("clamp: a tap other than %d falls in -255..-129" % tap)
+
+    # Compare with a block whose clamp wraps the tap
+    correct = merged(v_frame, model.network(v_frame, weights), settings)
+    faulty = merged(v_frame, wrapped_taps(v_frame, weights, tap), settings)
+    changed = sum(a != b for row, other in zip(correct, faulty) for quad, wrong in zip(row, other)
+                  for a, b in zip(quad, wrong))
+    if not changed:
+        raise model.ModelError("clamp: a wrapped tap %d leaves the output unchanged" % tap)
+    print("clamp         tap %2d below -128 in %d of %d quads, %d of %d pixels change if it wraps"
+          % (tap, wrapped[tap], len(entry_values(values, tap)), changed, 4 * settings.width * settings.height))
+
+
+def clamp():
+    case = Case("clamp", 113)
+    base = trained_weights(case.rng, calibration_frame(case.rng))
+    tables = [64] * 64, [64] * 64
+    for tap in range(model.TAPS):
+        weights = clamp_set(base, tap)
+        set_index = case.add_set(weights)
+
+        # Cut the frame from a wider scene to keep neighbouring quads alike
+        radiance = smooth_scene(32, 24, case.rng, 2400)
+        frame = expose(radiance, 4, 3, tap % 3, case.rng, black_level=32)
+        frame_settings = settings(4, 3, 32, tap % 3, tables=tables)
+        check_clamp(frame, frame_settings, weights, tap)
+        case.add_frame(frame, frame_settings, set_index)
+    return case
+
+
+def shift_weights(rng):
+    """Small weights with narrow accumulator ranges, so that a shift of 1 does not saturate."""
+    weights = model.WeightSet()
+    for o in range(model.FEATURES):
+        weights.w1[o][o % model.CHANNELS][4] = 1
+        for _ in range(2):
+            weights.w1[o][rng.randrange(model.CHANNELS)][rng.randrange(9)] = rng.choice((-1, 1))
+    for j in range(model.FEATURES):
+        weights.w2[j][4] = 1
+        weights.w2[j][rng.choice((0, 1, 2, 3, 5, 6, 7, 8))] = rng.choice((-1, 1))
+
+    # Pair the outer taps on one feature with opposite signs to hold the kernel sums near the centre tap
+    for first in (0, 9):
+        weights.w3[first + 4][rng.randrange(model.FEATURES)] = 1
+        for k in range(4):
+            j = rng.randrange(model.FEATURES)
+            weights.w3[first + k][j] = 1
+            weights.w3[first + 8 - k][j] = -1
+    return weights
+
+
+def fit_entry(weights, n, values, shift, low, high):
+    """Spread one entry's accumulators over low..high at a fixed shift."""
+    least, most = min(values), max(values)
+    multiplier = model.clamp((high - low) * (1 << shift) // max(most - least, 1), 1, 255)
+
+    # Use an odd multiplier, because M = 2^(S+1) m would give only even values
+    multiplier -= 1 - multiplier % 2
+    weights.bias[n] = bias_field((low + high) * (1 << shift) / (2 * multiplier) - (least + most) / 2)
+    weights.multiplier[n] = multiplier
+    weights.shift[n] = shift
+
+
+def fit_shifts(base, v_frame, rotation):
+    weights = copy.deepcopy(base)
+    shifts = [1 + (n + rotation) % 5 for n in range(34)]
+
+    # Fit each layer on the output of the one before
+    act = model.activations(v_frame)
+    accumulators = model.layer1_accumulators(act, weights)
+    for n in range(8):
+        fit_entry(weights, n, entry_values(accumulators, n), shifts[n], *SHIFT_FEATURES)
+
+    features = model.layer1(act, weights)
+    accumulators = model.layer2_accumulators(features, weights)
+    for n in range(8):
+        fit_entry(weights, 8 + n, entry_values(accumulators, n), shifts[8 + n], *SHIFT_FEATURES)
+
+    features = model.layer2(features, weights)
+    accumulators = model.layer3_accumulators(features, weights)
+    for t in range(model.TAPS):
+        low, high = SHIFT_CENTRE if t % 9 == 4 else SHIFT_OUTER
+        fit_entry(weights, 16 + t, entry_values(accumulators, t), shifts[16 + t], low, high)
+    return weights
+
+
+def check_shifts(v_frame, settings, weights, frame):
+    limits = ((0, 255), (0, 255), (-128, 127))
+    distinct = []
+    for layer, values in enumerate(network_values(v_frame, weights)):
+        low, high = limits[layer]
+        counts = []
+        for n in range(len(values[0][0])):
+            entry = entry_values(values, n)
+            if min(entry) < low or max(entry) > high:
+                raise model.ModelError("shifts: frame %d, layer %d entry %d saturates" % (frame, layer + 1, n))
+            if len(set(entry)) < 4 or len({value % 2 for value in entry}) < 2:
+                raise model.ModelError("shifts: frame %d, layer %d entry %d barely varies" % (frame, layer + 1, n))
+            counts.append(len(set(entry)))
+        distinct.append("%d..%d" % (min(counts), max(counts)))
+    inside = unclamped_fraction(v_frame, model.network(v_frame, weights), settings)
+    print("shifts        frame %d: %s, %s and %s distinct values per entry by layer, %.0f%% of estimates "
+          "clear of 0 and 4095" % ((frame,) + tuple(distinct) + (100 * inside,)))
+
+
+def shifts():
+    case = Case("shifts", 114)
+    rng = case.rng
+    base = shift_weights(rng)
+    for rotation in range(5):
+        black_level = rng.randint(0, 64)
+        frame = scene_frame(case, 8, 4, rotation % 3, black_level, peak=900, noise=4.0)
+        tables = [rng.randint(24, 104) for _ in range(64)], [rng.randint(24, 104) for _ in range(64)]
+        frame_settings = settings(8, 4, black_level, rotation % 3, tables=tables)
+        v_frame = model.subtract_black(frame, black_level)
+        weights = fit_shifts(base, v_frame, rotation)
+        check_shifts(v_frame, frame_settings, weights, rotation)
+        case.add_frame(frame, frame_settings, case.add_set(weights))
+    return case
+
+
+def commit():
+    case = Case("commit", 115)
+    first = trained_set(case)
+    frame = scene_frame(case, 3, 2, 1, 32)
+    for frame_gains in (GAINS, (40, 28, 200)):
+        case.add_frame(frame, settings(3, 2, 32, 1, gains=frame_gains), first)
+
+    # Make every quad tell the two gain settings apart
+    outputs = case.run()
+    if any(outputs[q] == outputs[q + 6] for q in range(6)):
+        raise model.ModelError("commit: a quad is the same under both gain settings")
+    return case
+
+
 CASES = (workload, back_to_back, three_frames, narrow, two_rows, edge_colors, phases, small, levels, noise,
-         gains)
+         gains, odd, clamp, shifts, commit)
 
 
 def main(arguments):

@@ -3,8 +3,8 @@
 module ajloun_hdr_tb;
 
   // Case file limits
-  localparam int MAX_FRAMES = 8;
-  localparam int MAX_SETS = 4;
+  localparam int MAX_FRAMES = 20;
+  localparam int MAX_SETS = 20;
   localparam int MAX_QUADS = 4096;
   localparam int INDEX_WORDS = 4 + 16 * MAX_FRAMES;
   localparam int SET_BEATS = 256;
@@ -208,6 +208,11 @@ module ajloun_hdr_tb;
   bit     match_primary;
   bit     match_alternate;
   bit     last_frame_on_alternate;
+
+  // Weight port closings outside reset
+  int     weight_closed_cycles;
+  int     weight_swaps;
+  int     weight_beats_at_swap;
 
   // Reset windows
   int     core_low_edges;
@@ -569,6 +574,20 @@ module ajloun_hdr_tb;
                         : (core_low_edges >= 4 || (core_close_edge != 0 && core_low_edges >= core_close_edge));
   endfunction
 
+  // Count bank swaps, the single cycles in which the weight port closes outside reset
+  function automatic void track_weight_port();
+    if (!checks_on || !rst_n || core_high_edges <= 6) begin
+      weight_closed_cycles = 0;
+    end else if (!wgt_tready) begin
+      weight_closed_cycles++;
+      if (weight_closed_cycles == 1) weight_swaps++;
+      if (weight_closed_cycles == 2) fail("wgt_tready is 0 for a second cycle outside reset");
+      if (wgt_tvalid) weight_beats_at_swap++;
+    end else begin
+      weight_closed_cycles = 0;
+    end
+  endfunction
+
   // Check every output beat against the expected queue
   function automatic void check_output();
     expected_beat_t expected;
@@ -656,6 +675,7 @@ module ajloun_hdr_tb;
   always @(posedge clk) begin
     cycle_count++;
     track_core_reset();
+    track_weight_port();
     step_raw_source();
     step_weight_source();
     step_ready();
@@ -702,7 +722,7 @@ module ajloun_hdr_tb;
   //--------------------------------------------------------------------------
 
   task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data,
-                                 output logic [31:0] read_data, output logic error);
+                                 output logic [31:0] read_data, output logic error, input int hold = 0);
     int count;
     @(negedge cfg_clk);
     reg_req = 1'b1;
@@ -727,6 +747,12 @@ module ajloun_hdr_tb;
     read_data = reg_rdata;
     error = reg_err;
     register_ack_time = $realtime;
+
+    // Hold the request for some cycles after the acknowledge
+    repeat (hold) begin
+      @(negedge cfg_clk);
+      if (!reg_ack) fail($sformatf("reg_ack fell with reg_req held after the access to 0x%02h", address));
+    end
     reg_req = 1'b0;
 
     // Finish the handshake
@@ -1120,19 +1146,59 @@ module ajloun_hdr_tb;
     end
   endtask
 
-  // Narrow stripe, two-row frame, edge colours and every zigzag phase
+  // Poll CONTROL until the frame start has applied the commit
+  task automatic wait_commit_applied(input string what);
+    logic [31:0] control;
+    int          count;
+    count = 0;
+    do begin
+      read_register(ADDR_CONTROL, control);
+      count++;
+    end while (control[1] && count < 200);
+    if (control[1]) fail($sformatf("%s: COMMIT never applied", what));
+  endtask
+
+  // Run every frame of a case with each frame queued behind the one before
+  task automatic run_queued(input string name);
+    logic [31:0] status;
+    int          cycles;
+    load_case(name);
+    load_set(frame_set[0]);
+    cycles = 8000;
+    for (int f = 0; f < case_frames; f++) begin
+      if (f > 0) begin
+        wait_commit_applied($sformatf("%s frame %0d", name, f - 1));
+        if (frame_set[f] != frame_set[f - 1]) push_weight_set(frame_set[f]);
+      end
+      program_frame(f);
+      push_frame(f);
+      cycles += frame_cycles(f);
+      if (f > 0) begin
+        read_register(ADDR_STATUS, status);
+        if (!status[0]) fail($sformatf("%s: frame %0d ended before frame %0d was queued behind it", name, f - 1, f));
+      end
+    end
+    note($sformatf("%s: %0d frames queued", name, case_frames));
+    wait_output_done(cycles, name);
+  endtask
+
+  // Narrow stripe, two-row frame, edge colours, every zigzag phase and odd sizes
   task automatic test_edges();
     run_case("narrow");
     run_case("two_rows");
     run_case("edge_colors");
     run_case("phases");
+    run_queued("odd");
   endtask
 
-  // Black level, saturation, random data at the limits of every layer and gains over their range
+  // Black level, saturation, random data at the limits of every layer, gains over their range, the negative
+  // limit of every tap and small shifts on every parameter entry
   task automatic test_levels();
     run_case("levels");
     run_case("noise");
     run_case("gains");
+    run_case("clamp");
+    run_case("shifts");
   endtask
 
   // Core reset alone in mid-frame, with every port offered a transfer throughout
@@ -1363,6 +1429,7 @@ module ajloun_hdr_tb;
     end
     note($sformatf("%0d accesses served before the reset, %0d after", before_count, after_count));
     if (before_count == 0 || after_count == 0) fail("the sweep did not reach both outcomes");
+    test_both_resets();
 
     // Check that the core still runs frames
     load_case("small");
@@ -1370,6 +1437,79 @@ module ajloun_hdr_tb;
     push_weight_set(0);
     push_frame(0);
     wait_output_done(frame_cycles(0) + 2000, "frame after the handshake resets");
+  endtask
+
+  // Both resets around one access, with rst_n still low at the sixth cfg_clk edge after cfg_rst_n falls
+  task automatic test_both_resets();
+    int acknowledged;
+    acknowledged = 0;
+    for (int step = 0; step < 42; step++) begin
+      bit          write;
+      bit          core_first;
+      int          request_cycles;
+      real         core_delay_ns;
+      bit          ack_late;
+      logic [31:0] value;
+      write = (step % 2 == 1);
+      core_first = (step < 12);
+      request_cycles = core_first ? step / 2 : (step - 12) / 10;
+      core_delay_ns = 0.4 + 1.3 * (((step - 12) / 2) % 5);
+      write_register(ADDR_FRAME_HEIGHT, HEIGHT_BEFORE);
+      wait_config_cycles(2);
+
+      // Put the core into reset first, or let it follow the configuration reset
+      @(negedge cfg_clk);
+      if (core_first) begin
+        #0.3;
+        rst_n = 1'b0;
+        @(negedge cfg_clk);
+      end
+      reg_req = 1'b1;
+      reg_write = write;
+      reg_addr = ADDR_FRAME_HEIGHT;
+      reg_wdata = 32'h123;
+      ack_late = 1'b0;
+      fork
+        begin
+          repeat (request_cycles) @(negedge cfg_clk);
+          #0.2;
+          cfg_rst_n = 1'b0;
+          if (!core_first) begin
+            #(core_delay_ns);
+            rst_n = 1'b0;
+          end
+          repeat (6) @(posedge cfg_clk);
+          #0.3;
+          rst_n = 1'b1;
+          if (!core_first) wait_config_cycles(2);
+          #0.2;
+          cfg_rst_n = 1'b1;
+        end
+
+        // Lower the request during the configuration reset
+        begin
+          wait (!cfg_rst_n);
+          @(negedge cfg_clk);
+          if (reg_ack) acknowledged++;
+          reg_req = 1'b0;
+        end
+
+        // No acknowledge once the configuration side has entered reset
+        begin
+          wait (!cfg_rst_n);
+          repeat (4) @(posedge cfg_clk);
+          repeat (30) begin
+            @(posedge cfg_clk);
+            if (reg_ack) ack_late = 1'b1;
+          end
+        end
+      join
+      forget_pending();
+      if (ack_late) fail($sformatf("step %0d: reg_ack rose for an access abandoned by the configuration reset", step));
+      check_register(ADDR_FRAME_HEIGHT, HEIGHT_RESET);
+      check_register(ADDR_CONTROL, 0);
+    end
+    note($sformatf("both resets: 42 accesses abandoned, %0d acknowledged before the configuration reset", acknowledged));
   endtask
 
   // Short, long and overlapping weight sets, and a set meeting a frame start
@@ -1470,6 +1610,44 @@ module ajloun_hdr_tb;
       active = next;
     end
     note($sformatf("set completion against frame start: %0d frames took the new set, %0d the old", on_new, on_old));
+
+    // Sweep the first beat of a new set across a frame start that swaps in a pending set
+    on_new = 0;
+    on_old = 0;
+    weight_beats_at_swap = 0;
+    for (int step = 0; step < 14; step++) begin
+      int pending;
+      int swaps_before;
+      pending = 1 - active;
+      load_set(pending);
+      wait_cycles(20);
+      swaps_before = weight_swaps;
+      push_frame(pending, active);
+      wait_cycles(step);
+      push_weight_set(active);
+      wait_output_done(frame_cycles(0) + 1000, "frame around the first beat of a set");
+      wait_weights_drained(1000, "set after the swap");
+
+      // A swap closes the weight port for one cycle, and only a swapped frame runs on the pending set
+      if (weight_swaps - swaps_before > 1) fail($sformatf("step %0d: %0d bank swaps for one frame", step, weight_swaps - swaps_before));
+      if (last_frame_on_alternate && weight_swaps != swaps_before)
+        fail($sformatf("step %0d: the weight port closed for a swap, but the frame ran on the active set", step));
+      if (!last_frame_on_alternate && weight_swaps == swaps_before)
+        fail($sformatf("step %0d: the frame ran on the pending set with no cycle of wgt_tready at 0", step));
+      if (last_frame_on_alternate) begin
+        on_old++;
+      end else begin
+        on_new++;
+        active = pending;
+      end
+      wait_cycles(4);
+      check_register(ADDR_STATUS, STATUS_ACTIVE_VALID | STATUS_SET_PENDING, STATUS_ACTIVE_VALID | STATUS_SET_PENDING | STATUS_SET_LOADING);
+      check_register(ADDR_IRQ_STATUS, 0, IRQ_SET_LENGTH_ERROR);
+    end
+    note($sformatf("first beat against a swap: %0d frames swapped, %0d kept the active set, %0d beats met the swap cycle",
+                   on_new, on_old, weight_beats_at_swap));
+    if (on_new == 0 || on_old == 0) fail("the first-beat sweep did not reach both outcomes");
+    if (weight_beats_at_swap == 0) fail("no first beat was offered in the cycle of a swap");
   endtask
 
   // Reset values, fields, refused accesses, interrupts and commit
@@ -1538,6 +1716,18 @@ module ajloun_hdr_tb;
     check_register(ADDR_ZIGZAG_PHASE, 1);
     write_refused(ADDR_ZIGZAG_PHASE, 32'h7);
     check_register(ADDR_ZIGZAG_PHASE, 1);
+
+    // Hold reg_req for up to three cycles after reg_ack
+    for (int hold = 0; hold < 4; hold++) begin
+      logic [31:0] value;
+      logic        error;
+      register_access(1'b1, ADDR_BLACK_LEVEL, 32'h5A0 + hold, value, error, hold);
+      if (error || value != 0) fail($sformatf("write with reg_req held %0d cycles gave err %0d data %h", hold, error, value));
+      register_access(1'b0, ADDR_BLACK_LEVEL, 32'h0, value, error, hold);
+      if (error || value != 32'h5A0 + hold)
+        fail($sformatf("read with reg_req held %0d cycles gave err %0d data %h, expected %h", hold, error, value, 32'h5A0 + hold));
+    end
+    remember_write(ADDR_BLACK_LEVEL, 32'h5A3);
 
     // Unlisted bits read 0 and ignore writes
     write_register(ADDR_BLACK_LEVEL, 32'hFFFF_FABC);
@@ -1640,6 +1830,54 @@ module ajloun_hdr_tb;
     wait_output_done(frame_cycles(1), "phase frame 1 after an idle commit");
     check_register(ADDR_CONTROL, CONTROL_ENABLE);
     check_register(ADDR_FRAME_COUNT, 4);
+    test_commit_sweep();
+  endtask
+
+  // Sweep an idle frame start over a COMMIT write, one clk cycle a step
+  task automatic test_commit_sweep();
+    logic [31:0] control;
+    int          active;
+    int          on_new;
+    int          on_old;
+    load_case("commit");
+    load_set(frame_set[0]);
+    program_frame(0);
+    push_frame(0);
+    wait_output_done(frame_cycles(0) + 2000, "commit frame 0");
+    active = 0;
+    on_new = 0;
+    on_old = 0;
+    for (int step = 0; step < 32; step++) begin
+      int next;
+      next = 1 - active;
+      program_frame(next, 1'b0);
+      wait_cycles(20);
+      fork
+        write_register(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_COMMIT);
+        begin
+          wait (reg_req);
+          wait_cycles(step);
+          push_frame(active, next);
+        end
+      join
+      wait_output_done(frame_cycles(0) + 1000, "frame around a commit");
+      read_register(ADDR_CONTROL, control);
+
+      // A frame on the new values must have taken the commit with it
+      if (last_frame_on_alternate) begin
+        on_new++;
+        if (control[1]) fail($sformatf("step %0d: the frame ran on the committed values, but COMMIT still reads 1", step));
+      end else begin
+        on_old++;
+        if (!control[1]) fail($sformatf("step %0d: the frame ran on the old values, but COMMIT reads 0", step));
+        push_frame(next);
+        wait_output_done(frame_cycles(0) + 1000, "frame after a late commit");
+        check_register(ADDR_CONTROL, CONTROL_ENABLE);
+      end
+      active = next;
+    end
+    note($sformatf("frame start against COMMIT: %0d frames on the new values, %0d on the old", on_new, on_old));
+    if (on_new == 0 || on_old == 0) fail("the commit sweep did not reach both outcomes");
   endtask
 
   // Misplaced frame flags and quads outside a frame
@@ -1739,6 +1977,9 @@ module ajloun_hdr_tb;
     frame_first_raw_cycle = 0;
     last_beat_cycle = 0;
     last_frame_on_alternate = 1'b0;
+    weight_closed_cycles = 0;
+    weight_swaps = 0;
+    weight_beats_at_swap = 0;
     core_low_edges = 0;
     core_high_edges = 1000000;
     core_closed = 1'b0;
