@@ -232,6 +232,40 @@ The testbench is shown to fail on bad input. A missing case folder, a
 ``raw.hex`` cut short and one flipped bit in ``hdr.hex`` each end the run in
 ``BENCH FAIL`` with a line that names the file or the quad.
 
+Each check added in release 1.2 was seen to fail once on a bad input, outside
+the committed tree. The mutants are those of the seeded draws in *Other
+draws*. Two testbench copies and two RTL copies were edited by hand and
+built with Verilator beside the repository.
+
+=============================================  ===========================================================
+Check                                          Bad input on which it failed
+=============================================  ===========================================================
+``COMMIT`` sweep, frame on the new values      Mutant 11/22 (steps 9 to 11), and a testbench copy with the
+with ``COMMIT`` still 1                        two gain settings swapped in the expectation
+``COMMIT`` sweep, frame on the old values      The same testbench copy (20 steps)
+with ``COMMIT`` at 0
+Both resets, register holds its reset value    Mutant 12/105 (``FRAME_HEIGHT`` kept 123)
+Both resets, no acknowledge after the          The same testbench copy with the sampled ``reg_ack``
+configuration reset                            inverted
+``reg_req`` held after ``reg_ack``             Mutant 15/101
+Queued ``odd`` frames: ``COMMIT`` applied,     Mutant 12/108
+frame still running when the next is queued
+``clamp`` and ``shifts`` cases (output         Mutants 13/27 and 13/29
+compared bit for bit)
+First-beat sweep, frame on the pending set     Mutant 15/97 (steps 2 to 13), whose run also counted no beat
+with no swap cycle, and no beat at a swap      at a swap
+First-beat sweep, swap cycle seen but frame    The same testbench copy with the pending and active sets
+on the active set                              swapped in the expectation (12 steps)
+``wgt_tready`` at 0 for a second cycle         An RTL copy whose weight port stays closed for two cycles
+                                               after a swap, in ``weight_swap``, ``back_to_back`` and
+                                               ``weight_rules``
+At most one swap for one frame                 An RTL copy whose weight port closes again two cycles after
+                                               a swap (12 steps)
+Both outcomes reached in the ``COMMIT`` and    A testbench copy with each sweep cut to one step, which
+first-beat sweeps, and a beat met a swap       also offered no beat at a swap
+=============================================  ===========================================================
+
+
 Mutants
 ~~~~~~~
 
