@@ -6,6 +6,40 @@ Each released layout was built by ``make signoff`` in a fresh clone of
 an empty ``HOME``. OpenROAD ran on four threads in every stage but the
 detailed route. Nothing was done by hand between the stages.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the testbench, the model cases and the documents, and
+keeps the RTL, the flow and the views of release 1.1. On a new machine the
+project checkout at commit ``b086f9e`` rebuilt the layout with ``make``
+(``6_final.gds`` and the views, about 2 h 15 min) and then ran the whole
+``signoff run --record -j 10``, in 17 min 40 s with a peak of 11.1 GB. It
+ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      3 of 3 items passed, 0 s
+  PASS  bench        16 of 16 items passed, 176 s
+  PASS  coverage     3 of 3 items passed, 518 s
+  PASS  mutants      2 of 2 items passed, 1038 s
+  PASS  gatesim      24 of 24 items passed, 881 s
+  figures: ... wire_length_um=5.8078e+05 power_mw=53.756 period_ns=0.941 setup_slack_ns=0.025966 hold_slack_ns=0.00998 ...
+  SIGNOFF PASS ajloun_hdr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It wrote ``runs/signoff.csv`` with every figure equal to release 1.1's, so
+the file did not change. The committed LEF is equal to the build's byte for
+byte, and both Liberty views are equal apart from their header comment. The
+clock report gives the port-register skew of this layout as 22.66 ps at SS
+for ``clk`` (limit 47.05 ps, ``u_stream_frontend.output_q[61]`` earliest,
+mean arrival 335.2 ps), 16.0 ps at TT and 14.4 ps at FF, and 4.2 ps at SS
+for ``cfg_clk``.
+
+The release 1.1 build is not on this machine, so its DEF and netlist were
+not compared file to file. The checkout's final DEF from its ``DESIGN``
+line on and its final netlist have these SHA-256 sums::
+
+  60f997880d816fa586dc9da0a94c241aef0cddf925965358e58bb46e870464be  6_final.def (from DESIGN on)
+  4c70c7cba10a065f4b953e72115470ee64c535b828e3be2c584c49c2520a223d  6_final.v
+
 Release 1.0
 -----------
 

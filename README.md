@@ -24,13 +24,38 @@ power the macro. The views that a parent design builds against are in
 | 1.1 | `b6bcbae` for the flow and views; its records end at the commit tagged `v1.1` | the flow of `b6bcbae` | `make signoff` in a fresh clone of `b6bcbae` ([runs/release.rst](runs/release.rst), *Release 1.1*) |
 | 1.0 | `4018336` (tag `v1.0`) | the flow of `3dad5c3` | `make signoff` in a fresh clone of `4fb0439`, again from the ECO stage at `3dad5c3` ([runs/release.rst](runs/release.rst), *Release 1.0*) |
 
-Both releases share the frozen RTL of commit `faed8b6`, the outline, the
-pins, the SRAM placement and the slice sites. A fresh clone carries no tags,
-so this table names the commits. Release 1.0 stays buildable from its
-commit.
+All three releases share the frozen RTL of commit `faed8b6`, the outline,
+the pins, the SRAM placement and the slice sites, and release 1.2 has the
+layout of release 1.1. A fresh clone carries no tags, so this table names the
+commits. Releases 1.0 and 1.1 stay buildable from their commits. The locked
+files change between releases (release 1.2 left the testbench out of them),
+so you re-run an earlier release against the locked files of its time, or in
+a clone outside the folder that holds them, where `signoff`'s `lock` check
+does not apply.
+
+Release 1.2 changes only the tests and the documents. The interface now
+states what both resets together do: within a window (`reg_req` lowered
+during the configuration reset, `rst_n` still low at the sixth `cfg_clk` edge
+after `cfg_rst_n` falls) no register keeps an abandoned write and no
+acknowledge follows. The specification lists what the testbench must show.
+Four model cases were added (odd frame sizes queued behind each other, the
+negative limit of each of the 18 taps alone, every parameter entry at shifts
+of 1 to 5, and one frame under two sets of gains), and the testbench gained a
+`COMMIT` sweep against an idle frame start, a first-beat sweep around a bank
+swap, a master that holds `reg_req` after `reg_ack`, and 42 two-reset steps,
+within its twelve runs and 5.2 s. Coverage rose to 100% of lines and
+branches. All seven mutants of the seeded draws that lacked a test are now
+caught, and each new check was seen failing on a bad input
+([doc/verification.rst](doc/verification.rst)). No new test failed on the
+frozen RTL.
 
 ## Targets
 
+Release 1.2 has the layout of release 1.1, and its figures come from the
+whole `signoff run --record` of commit `b086f9e` in the project checkout on
+a rebuilt layout, and from `make targets` on the same build
+([runs/release.rst](runs/release.rst), *Release 1.2*). Every figure that both
+runs measure is equal.
 Every figure of release 1.1 comes from the whole `signoff run --record` of the release 1.1 layout
 (trial 5 of [runs/margin.rst](runs/margin.rst), commit `b6bcbae`) in the
 project checkout, and from `make checks` and `make path-classes` on the same
@@ -40,27 +65,27 @@ release run, apart from the skew over all registers and the hold cells,
 which `make targets` read from the same release 1.0 build (run record *Path
 classes of the release layout*).
 
-| Target | Limit | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Throughput (testbench, workload) | at least 265 Mpixel/s | 265.7 Mpixel/s | 265.7 Mpixel/s |
-| Setup slack at SS, every path | at least 0; release 1.1 at least +20 ps | +2.0 ps | +26.0 ps (25.97) |
-| Hold slack at FF, every path | at least 0; release 1.1 at least +10 ps | +2.0 ps | +9.98 ps, **missed by 0.02 ps** |
-| Hold slack at FF, paths that start or end at an SRAM | release 1.1 at least +25 ps (typical-only view, an estimate) | +4.4 ps | +23.2 ps, **missed** |
-| Mean register insertion of `clk` at SS | release 1.1 at most 350 ps | 407.9 ps | 335.2 ps |
-| Power on the workload at SS | release 1.1 no higher than release 1.0 | 53.9 mW (53.915) | 53.8 mW (53.756) |
-| Cells, final | ceiling 100,000; release 1.1 no higher than release 1.0 | 75,225 | 75,104 |
-| SLVT share | at most 35% of cells | 4.0% | 1.3% |
-| Outline | 218.700 x 145.800 um, at most 31,887 um2 | 218.700 x 145.800 um, 31,886 um2 | the same |
-| Scan chains | 16, balanced within one flop, each shifted through | 853 or 854 flops | 853 or 854 flops, reordered after the tree |
-| Slice registers after routing | within one row of their sites | 4,992 on their sites | 4,992 on their sites |
-| Clock gating | at least 95% of flops | 95.2% behind 301 ICGs | 95.2% behind 301 ICGs |
-| Clock-pin slew | 60 ps at TT | 45.4 ps | 51.6 ps |
-| Port-register skew | 47.05 ps | 36.2 ps at SS | 22.7 ps at SS (trial 4; trial 5's clock arrivals differ by under 0.1 ps) |
-| Data slew | 320 ps, no pin within 10% | 287.6 ps at SS | 287.5 ps at SS |
-| Static IR drop | at most 3% per rail | VDD 0.74%, VSS 0.64% | VDD 0.87%, VSS 0.82% |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% |
-| Mutants, release draw | 85% overall, 70% in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| DRC and LVS | no error beyond a stock block's | pass, no router marker | pass, no router marker |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|---|
+| Throughput (testbench, workload) | at least 265 Mpixel/s | 265.7 Mpixel/s | 265.7 Mpixel/s | 265.7 Mpixel/s |
+| Setup slack at SS, every path | at least 0; release 1.1 at least +20 ps | +2.0 ps | +26.0 ps (25.97) | +26.0 ps (25.97) |
+| Hold slack at FF, every path | at least 0; release 1.1 at least +10 ps | +2.0 ps | +9.98 ps, **missed by 0.02 ps** | +9.98 ps, **missed by 0.02 ps** |
+| Hold slack at FF, paths that start or end at an SRAM | release 1.1 at least +25 ps (typical-only view, an estimate) | +4.4 ps | +23.2 ps, **missed** | +23.2 ps, **missed** |
+| Mean register insertion of `clk` at SS | release 1.1 at most 350 ps | 407.9 ps | 335.2 ps | 335.2 ps |
+| Power on the workload at SS | release 1.1 no higher than release 1.0 | 53.9 mW (53.915) | 53.8 mW (53.756) | 53.8 mW (53.756) |
+| Cells, final | ceiling 100,000; release 1.1 no higher than release 1.0 | 75,225 | 75,104 | 75,104 |
+| SLVT share | at most 35% of cells | 4.0% | 1.3% | 1.3% |
+| Outline | 218.700 x 145.800 um, at most 31,887 um2 | 218.700 x 145.800 um, 31,886 um2 | the same | the same |
+| Scan chains | 16, balanced within one flop, each shifted through | 853 or 854 flops | 853 or 854 flops, reordered after the tree | 853 or 854 flops, reordered after the tree |
+| Slice registers after routing | within one row of their sites | 4,992 on their sites | 4,992 on their sites | 4,992 on their sites |
+| Clock gating | at least 95% of flops | 95.2% behind 301 ICGs | 95.2% behind 301 ICGs | 95.2% behind 301 ICGs |
+| Clock-pin slew | 60 ps at TT | 45.4 ps | 51.6 ps | 51.6 ps |
+| Port-register skew | 47.05 ps | 36.2 ps at SS | 22.7 ps at SS (22.66, the same layout as release 1.2) | 22.7 ps at SS (22.66, clock report of the record run) |
+| Data slew | 320 ps, no pin within 10% | 287.6 ps at SS | 287.5 ps at SS | 287.5 ps at SS |
+| Static IR drop | at most 3% per rail | VDD 0.74%, VSS 0.64% | VDD 0.87%, VSS 0.82% | VDD 0.87%, VSS 0.82% |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 100% and 100% |
+| Mutants, release draw | 85% overall, 70% in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (seeds 11 to 15 in doc/verification.rst) |
+| DRC and LVS | no error beyond a stock block's | pass, no router marker | pass, no router marker | pass, no router marker |
 
 Reported, not judged (`make targets`, extracted parasitics of the final
 layout):
@@ -79,6 +104,19 @@ The margin work is recorded in [runs/margin.rst](runs/margin.rst), and the
 paths that limit each release in [runs/path_classes.rst](runs/path_classes.rst).
 
 ## Status
+
+**Release 1.2** has the layout of release 1.1 and a new testbench. The whole
+`signoff run --record` of commit `b086f9e` in the project checkout, on the
+layout rebuilt on a new machine, ended SIGNOFF PASS with 29 checks passed,
+the lock compared, bench 16 of 16, coverage 100% and mutants 30 of 30 and 19
+of 20, and every recorded figure equal to release 1.1's
+([runs/release.rst](runs/release.rst)). Its two missed hold targets are
+those of release 1.1 below. What the new tests leave open is listed in
+*Limitations* of [doc/verification.rst](doc/verification.rst): the
+positive limit of layer 3 is reached by four taps only, 8 of the 864
+estimates of the `clamp` case still clamp at 0, the two-reset window is shown
+at the specified clock periods only, and eleven mutants of the seeded draws
+survive as equivalence arguments or long counters.
 
 **Release 1.1** is signed off. Its layout passed the whole `signoff run --record`
 with 29 checks in the functional and scan shift modes at SS, TT and FF, the
