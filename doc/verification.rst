@@ -182,6 +182,39 @@ Run                  What it does                                         Review
 DR-6, DR-8, DR-9 and DR-10 concern the layout and are covered by the flow's
 runs, not by the testbench.
 
+Items of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification lists what the testbench must show (*What the testbench
+must show*). The table gives the runs and cases that show each item. The
+specification names taps and parameter entries, while the requantizer works
+them in four pipes. Pipe ``p`` takes entries ``p``, ``p + 4``, ``p + 8`` and
+``p + 12`` of layers 1 and 2, and the taps below, so taps 0 and 17 are each
+formed in two pipes.
+
+===============  ================================================  ===================================
+Item             Runs and cases                                    Pipes
+===============  ================================================  ===================================
+Frame sizes      ``edges`` (``narrow``, ``two_rows``, ``odd``
+                 queued), ``workload`` (256 wide),
+                 ``back_to_back`` (32 by 16)
+Edges            ``edges`` (``edge_colors``, ``phases``)
+Layer limits     ``levels`` (``levels``, ``noise`` and ``gains``   Taps 0, 3, 7, 11, 15 in pipe 0.
+                 for layers 1 and 2, ``clamp`` for each tap        Taps 0, 4, 8, 12, 16 in pipe 1.
+                 alone)                                            Taps 1, 5, 9, 13, 17 in pipe 2.
+                                                                   Taps 2, 6, 10, 14, 17 in pipe 3
+Requantization   ``levels`` (``shifts``)                           every entry, so every pipe at
+                                                                   shifts 1 to 5
+Kernel apply     ``levels`` (``levels``, ``noise``, ``gains``)
+and merge
+Weight sets      ``weight_rules``, ``weight_swap``,
+                 ``back_to_back``
+Register port    ``registers``, ``config_reset``
+Resets           ``core_reset``, ``config_reset``,
+                 ``handshake_reset`` (both resets together)
+Throughput       ``workload``
+===============  ================================================  ===================================
+
 Results
 -------
 

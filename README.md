@@ -53,7 +53,8 @@ frozen RTL.
 
 Release 1.2 has the layout of release 1.1, and its figures come from the
 whole `signoff run --record` of commit `b086f9e` in the project checkout on
-a rebuilt layout, and from `make targets` on the same build
+a rebuilt layout, and from `make targets` and `make path-classes` on the
+same build
 ([runs/release.rst](runs/release.rst), *Release 1.2*). Every figure that both
 runs measure is equal.
 Every figure of release 1.1 comes from the whole `signoff run --record` of the release 1.1 layout
