@@ -40,6 +40,32 @@ line on and its final netlist have these SHA-256 sums::
   60f997880d816fa586dc9da0a94c241aef0cddf925965358e58bb46e870464be  6_final.def (from DESIGN on)
   4c70c7cba10a065f4b953e72115470ee64c535b828e3be2c584c49c2520a223d  6_final.v
 
+``make signoff`` then ran in a fresh clone of commit ``e30fe17`` placed
+beside the project checkout, so its ``lock`` check compared the locked
+files, with ``build/`` linked to an empty folder under ``/var/cache`` and an
+empty ``HOME``. The detailed route ran on twelve threads. It took
+2 h 23 min 14 s, its largest process peaked at 30,981,276 kB of resident
+memory (``/usr/bin/time -v``), and ``make`` exited 0. It ended::
+
+  eco: 2636 SLVT cells returned to LVT
+  timing: SS setup 26.0 ps (tns 0.0), hold 12.7 ps (tns 0.0)
+  timing: FF setup 245.6 ps (tns 0.0), hold 10.0 ps (tns 0.0)
+  CHECK four_state PASS
+  CHECK scan_shift PASS
+  CHECK targets PASS
+  29 passed, 0 failed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      3 of 3 items passed, 0 s
+  PASS  bench        16 of 16 items passed, 133 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS ajloun_hdr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+(``29 passed, 0 failed`` is the chain check on ``4_cts.odb``.) Its figures
+equal those of the checkout's record run (setup +25.97 ps, hold +9.98 ps,
+53.756 mW, 580,779 um of wire), and its final DEF from the ``DESIGN`` line on
+and its final netlist have the SHA-256 sums above, so they equal the
+checkout's build byte for byte. This is the release run of release 1.2.
+
 Release 1.0
 -----------
 

@@ -46,3 +46,4 @@ tree_trial_5,9521d3c*,eco,26.0,0,10.0,0,,,75104,ECO aiming 1 ps higher with SLVT
 record_1_1_trial_5,b6bcbae,final,25.97,0,9.98,0,0,11608,75104,whole signoff run --record -j 6 of trial 5 (the ECO with SLVT cells returned to LVT) from the project checkout: SIGNOFF PASS with 29 passed and the lock compared; 53.756 mW; SLVT 1.3%; checks PASS (margin.rst)
 release_1_1_clone,b6bcbae,final,25.97,0,9.98,0,0,11608,75104,fresh-clone make signoff beside the checkout: SIGNOFF PASS with 30 passed (lock; rebuilt; record 17 of 17); checks PASS; 2 h 05 min; same DEF and netlist as the checkout's build (release.rst)
 record_1_2,b086f9e,final,25.97,0,9.98,0,0,11608,75104,layout rebuilt on a new machine from the flow of b6bcbae and whole signoff run --record -j 10 with the release 1.2 testbench: SIGNOFF PASS with 29 passed; every figure equal to release 1.1; coverage 100% (release.rst)
+release_1_2_clone,e30fe17,final,25.97,0,9.98,0,0,11608,75104,fresh-clone make signoff beside the checkout: SIGNOFF PASS with 30 passed (lock; rebuilt; record 17 of 17; bench 16 of 16); checks PASS; 2 h 23 min; DEF and netlist equal to the checkout build (release.rst)

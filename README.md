@@ -21,6 +21,7 @@ power the macro. The views that a parent design builds against are in
 
 | Release | Commit | Layout built by | Run that built it |
 |---|---|---|---|
+| 1.2 | `e30fe17` (tag `v1.2`); its records end at the commit that adds this row | the flow of `b6bcbae`, unchanged | `make signoff` in a fresh clone of `e30fe17` ([runs/release.rst](runs/release.rst), *Release 1.2*) |
 | 1.1 | `b6bcbae` for the flow and views; its records end at the commit tagged `v1.1` | the flow of `b6bcbae` | `make signoff` in a fresh clone of `b6bcbae` ([runs/release.rst](runs/release.rst), *Release 1.1*) |
 | 1.0 | `4018336` (tag `v1.0`) | the flow of `3dad5c3` | `make signoff` in a fresh clone of `4fb0439`, again from the ECO stage at `3dad5c3` ([runs/release.rst](runs/release.rst), *Release 1.0*) |
 
@@ -111,7 +112,11 @@ paths that limit each release in [runs/path_classes.rst](runs/path_classes.rst).
 layout rebuilt on a new machine, ended SIGNOFF PASS with 29 checks passed,
 the lock compared, bench 16 of 16, coverage 100% and mutants 30 of 30 and 19
 of 20, and every recorded figure equal to release 1.1's
-([runs/release.rst](runs/release.rst)). Its two missed hold targets are
+([runs/release.rst](runs/release.rst)). A fresh clone of `e30fe17` rebuilt
+it with `make signoff` (build/ empty, beside the project checkout) in
+2 h 23 min and ended SIGNOFF PASS with 30 checks passed, the lock, the record
+and the committed views among them, and `make checks` passing. Its final DEF
+and netlist equal the checkout's. Its two missed hold targets are
 those of release 1.1 below. What the new tests leave open is listed in
 *Limitations* of [doc/verification.rst](doc/verification.rst): the
 positive limit of layer 3 is reached by four taps only, 8 of the 864
