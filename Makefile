@@ -2,7 +2,23 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-CONFIG := signoff/ajloun_hdr.toml
+
+# Speed grade
+# GRADE names the sign-off level that a target builds and judges: ajloun_hdr, the base grade at 941 ps, or
+# ajloun_hdr_1200, the 1200 MHz grade at 833 ps. Both build the same RTL on the same floorplan, each into
+# build/GRADE, with its own configuration, constraints (constraints/grade.sdc) and released views.
+BASE_GRADE := ajloun_hdr
+FAST_GRADE := ajloun_hdr_1200
+GRADE ?= $(BASE_GRADE)
+ifeq ($(GRADE),$(BASE_GRADE))
+GRADE_VIEWS := views
+else ifeq ($(GRADE),$(FAST_GRADE))
+GRADE_VIEWS := views/1200
+else
+$(error unknown GRADE $(GRADE): use $(BASE_GRADE) or $(FAST_GRADE))
+endif
+export GRADE
+CONFIG := signoff/$(GRADE).toml
 
 .PHONY: all test ci bench model-test cases signoff-early check-floorplan
 

@@ -1,5 +1,8 @@
 # Scan shift mode
 
+# Grade: the crossing bound
+source [file join [file dirname [info script]] grade.sdc]
+
 # Clocks
 # Both clocks come from their ports at 100 MHz and stay asynchronous to each other.
 create_clock -name clk -period 10000 [get_ports clk]

@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DESIGN := ajloun_hdr
-FLOW_BUILD := build/$(FLOW_DESIGN)
+FLOW_BUILD := build/$(GRADE)
 FLOW_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILE ?= constraints/func.sdc
@@ -74,7 +74,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/pdn.stamp
 
 # Placement with slices and scan chains
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/2_floorplan.odb FORCE
-	$(call input_stamp,$(SDC_FILE),$< $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/slices.tcl flow/scan.tcl)
+	$(call input_stamp,$(SDC_FILE),$< $(SDC_FILE) constraints/grade.sdc constraints/common.sdc flow/setup.tcl flow/place.tcl flow/slices.tcl flow/scan.tcl)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp
 	@echo "flow: placement"
@@ -88,6 +88,6 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 
 # Constraints and taps on the placed database
 signoff-early: $(FLOW_BUILD)/3_place.odb
-	signoff run signoff/$(FLOW_DESIGN).toml --early $<
+	signoff run $(CONFIG) --early $<
 
 FORCE:

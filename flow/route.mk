@@ -2,8 +2,8 @@
 
 ROUTE_RUN := timeout 7200 openroad -exit -no_init -threads 4
 ROUTE_TCL := flow/setup.tcl flow/corners.tcl
-CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
-SIGNOFF_OUT := build/signoff/full
+CONSTRAINTS := constraints/grade.sdc constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+SIGNOFF_OUT := build/signoff/$(GRADE)
 
 # Pictures are drawn without a display
 export QT_QPA_PLATFORM := offscreen
@@ -120,13 +120,15 @@ $(FLOW_BUILD)/views/ajloun_hdr_FF.lib: $(FLOW_BUILD)/views.stamp
 # Release views for the parent
 # The LEF is copied unchanged because sign-off compares it byte for byte with the build. Liberty is compared
 # figure by figure, so each Liberty copy can name its target in a header comment.
-release-views: views/$(FLOW_DESIGN).lef views/$(FLOW_DESIGN)_SS.lib views/$(FLOW_DESIGN)_FF.lib
+release-views: $(GRADE_VIEWS)/$(FLOW_DESIGN).lef $(GRADE_VIEWS)/$(FLOW_DESIGN)_SS.lib $(GRADE_VIEWS)/$(FLOW_DESIGN)_FF.lib
 
-views/%.lef: $(FLOW_BUILD)/views/$(FLOW_DESIGN)_FF.lib
+$(GRADE_VIEWS)/%.lef: $(FLOW_BUILD)/views/$(FLOW_DESIGN)_FF.lib
+	@mkdir -p $(@D)
 	@cp $(FLOW_BUILD)/views/$*.lef $@
 	@echo "release: $@"
 
-views/%.lib: $(FLOW_BUILD)/views/$(FLOW_DESIGN)_FF.lib
+$(GRADE_VIEWS)/%.lib: $(FLOW_BUILD)/views/$(FLOW_DESIGN)_FF.lib
+	@mkdir -p $(@D)
 	@{ echo "/* Written by make release-views */"; cat $(FLOW_BUILD)/views/$*.lib; } > $@
 	@echo "release: $@"
 
@@ -135,11 +137,11 @@ views/%.lib: $(FLOW_BUILD)/views/$(FLOW_DESIGN)_FF.lib
 # run, and the target fails if either fails.
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/ajloun_hdr_FF.lib
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "flow: signoff run in the background, log in build/signoff/full.log"
-	@signoff run $(CONFIG) --release --out $(SIGNOFF_OUT) > build/signoff/full.log 2>&1 & signoff_pid=$$!; \
+	@echo "flow: signoff run in the background, log in $(SIGNOFF_OUT).log"
+	@signoff run $(CONFIG) --release --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory checks; checks_status=$$?; \
 	wait $$signoff_pid; signoff_status=$$?; \
-	tail -1 build/signoff/full.log; \
+	tail -1 $(SIGNOFF_OUT).log; \
 	test $$signoff_status -eq 0 -a $$checks_status -eq 0
 
 # Layout pictures for the documents

@@ -3,7 +3,15 @@
 set design ajloun_hdr
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? [file normalize $::env(BUILD_DIR)] : "$root_dir/build/$design"}]
+
+# Speed grade
+# Each grade is a sign-off level of the same design, built into a folder of its own. GRADE (from make) names
+# it, and constraints/grade.sdc gives its period, budgets and crossing bound. The base grade is the design's
+# own level.
+set GRADE [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : $design}]
+set grade_name $GRADE
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? [file normalize $::env(BUILD_DIR)] : "$root_dir/build/$grade_name"}]
+set signoff_dir $root_dir/build/signoff/$grade_name
 set thread_count 4
 
 # Platform
@@ -49,7 +57,6 @@ foreach master $macro_masters {
 }
 
 # Synthesis
-set clock_period_ps 941
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set tie_high [list TIEHIx1_ASAP7_75t_$primary_suffix H]
 set tie_low [list TIELOx1_ASAP7_75t_$primary_suffix L]

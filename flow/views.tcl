@@ -66,7 +66,7 @@ read_spef $spef_file
 # Read the constraints
 # For a timing view, the copies leave out set_driving_cell, which would otherwise add the clock port's driver
 # to every arc of the view.
-foreach name {common.sdc func.sdc shift.sdc} {
+foreach name {grade.sdc common.sdc func.sdc shift.sdc} {
   set source [open $root_dir/constraints/$name]
   set copy [open $views_dir/sdc/$name w]
   foreach line [split [read $source] \n] {

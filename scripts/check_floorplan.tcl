@@ -4,7 +4,7 @@ set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/setup.tcl
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/2_1_floorplan.odb"}]
 set place_db [expr {[info exists ::env(PLACE_DB)] ? $::env(PLACE_DB) : "$build_dir/3_place.odb"}]
-set limits_file $root_dir/signoff/ajloun_hdr.limits.toml
+set limits_file $root_dir/signoff/$grade_name.limits.toml
 set passed 0
 set failed 0
 

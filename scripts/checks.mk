@@ -1,4 +1,6 @@
 # Project checks
+# Each grade keeps its check results apart.
+CHECKS_DIR := build/checks/$(GRADE)
 
 .PHONY: checks four-state scan-shift targets tree-chains
 
@@ -6,21 +8,21 @@ checks: four-state scan-shift targets tree-chains
 
 # Reset of both domains in four-state simulation
 four-state:
-	scripts/four_state_sim
+	CHECK_DIR=$(abspath $(CHECKS_DIR))/four_state scripts/four_state_sim
 
 # Shift through every stitched chain
 scan-shift:
-	scripts/scan_shift_sim
+	FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD)) CHECK_DIR=$(abspath $(CHECKS_DIR))/scan_shift scripts/scan_shift_sim
 
 # Floorplan and chain checks on the clock-tree database
 # The clock stage reorders each chain inside itself, so the chains are traced again after it.
 tree-chains:
-	PLACE_DB=$(abspath build/ajloun_hdr/4_cts.odb) timeout 1800 openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+	PLACE_DB=$(abspath $(FLOW_BUILD)/4_cts.odb) timeout 1800 openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 # Targets that sign-off does not measure
 # A crash of openroad leaves no verdict of its own, so the rule adds one. The routed database is extracted
 # again in a session of its own under TARGETS_DIR, which the script takes as CHECK_DIR.
-TARGETS_DIR ?= build/checks/targets
+TARGETS_DIR ?= $(CHECKS_DIR)/targets
 
 targets:
 	@mkdir -p $(TARGETS_DIR)
@@ -34,7 +36,7 @@ targets:
 # Slack by path class on a routed layout
 # PATH_DB and PATH_SPEF choose another database and its parasitics. By default the script reads the final
 # layout with the extraction of the sign-off run.
-PATH_CLASSES_DIR ?= build/checks/path_classes
+PATH_CLASSES_DIR ?= $(CHECKS_DIR)/path_classes
 
 .PHONY: path-classes
 

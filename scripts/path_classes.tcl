@@ -16,42 +16,80 @@ proc picoseconds {seconds} {
 }
 
 # Choose the database and its parasitics
-# Sign-off extracts the final layout into one file per corner. A SPEF named in PATH_SPEF serves both
-# corners, unless PATH_SPEF_FF names another one for FF.
-set design_db [expr {[info exists ::env(PATH_DB)] ? [file normalize $::env(PATH_DB)] : "$build_dir/6_final.odb"}]
-set signoff_spef_dir [file dirname $build_dir]/signoff/full/parasitics
-if {[info exists ::env(PATH_SPEF)]} {
-  set spef(SS) [file normalize $::env(PATH_SPEF)]
-  set spef(FF) [expr {[info exists ::env(PATH_SPEF_FF)] ? [file normalize $::env(PATH_SPEF_FF)] : $spef(SS)}]
-} else {
-  set spef(SS) $signoff_spef_dir/SS.spef
-  set spef(FF) $signoff_spef_dir/FF.spef
+# PATH_PARASITICS chooses where the wire parasitics come from:
+#   spef          extracted files (the default). Sign-off extracts the final layout into one file per corner;
+#                 a SPEF named in PATH_SPEF serves both corners, unless PATH_SPEF_FF names another one for FF.
+#   placement     estimated from the placement, for a placed or clock-tree database (3_place, 4_cts).
+#   global_route  estimated from a global route, for a database from global routing on (5_1_grt). The
+#                 database keeps no routes, so the script routes it again with the flow's layers and
+#                 adjustment, which takes a few minutes.
+# An estimate is only a guide: on release 1.2, setup at SS read about 30 ps worse at global route than
+# extracted after detailed routing (runs/route.rst).
+set parasitics [expr {[info exists ::env(PATH_PARASITICS)] ? $::env(PATH_PARASITICS) : "spef"}]
+if {$parasitics ni {spef placement global_route}} {
+  fail "unknown PATH_PARASITICS $parasitics (spef, placement or global_route)"
 }
-foreach path [concat [list $design_db $spef(SS) $spef(FF)] $liberty(SS) $liberty(FF) $macro_liberty] {
+set default_db [dict get {spef 6_final placement 4_cts global_route 5_1_grt} $parasitics]
+set design_db [expr {[info exists ::env(PATH_DB)] ? [file normalize $::env(PATH_DB)] : "$build_dir/$default_db.odb"}]
+set inputs [concat [list $design_db] $liberty(SS) $liberty(FF) $macro_liberty]
+if {$parasitics eq "spef"} {
+  set signoff_spef_dir $signoff_dir/parasitics
+  if {[info exists ::env(PATH_SPEF)]} {
+    set spef(SS) [file normalize $::env(PATH_SPEF)]
+    set spef(FF) [expr {[info exists ::env(PATH_SPEF_FF)] ? [file normalize $::env(PATH_SPEF_FF)] : $spef(SS)}]
+  } else {
+    set spef(SS) $signoff_spef_dir/SS.spef
+    set spef(FF) $signoff_spef_dir/FF.spef
+  }
+  lappend inputs $spef(SS) $spef(FF)
+}
+foreach path $inputs {
   if {![file exists $path]} {
     fail "missing $path"
   }
 }
-foreach corner $corners {
-  if {[file mtime $spef($corner)] < [file mtime $design_db]} {
-    fail "$spef($corner) is older than $design_db"
+if {$parasitics eq "spef"} {
+  foreach corner $corners {
+    if {[file mtime $spef($corner)] < [file mtime $design_db]} {
+      fail "$spef($corner) is older than $design_db"
+    }
   }
 }
 
 # Read the layout at both corners
-puts "path_classes: reading $design_db"
+puts "path_classes: reading $design_db, grade $grade_name, parasitics $parasitics"
 set_thread_count $thread_count
 read_db $design_db
 source $flow_dir/corners.tcl
 
-# Read the parasitics ahead of the constraints
+# Estimate or read the parasitics ahead of the constraints
 # The SDC takes the register nearest the mean clock arrival as the reference of the port budgets, and
 # without wires it would pick another one.
-foreach corner $corners {
-  puts "path_classes: $corner parasitics from $spef($corner)"
-  if {[catch {read_spef -corner $corner $spef($corner)} message]} {
-    fail "cannot read $spef($corner): $message"
+proc estimate {} {
+  global parasitics
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
   }
+}
+if {$parasitics eq "spef"} {
+  foreach corner $corners {
+    puts "path_classes: $corner parasitics from $spef($corner)"
+    if {[catch {read_spef -corner $corner $spef($corner)} message]} {
+      fail "cannot read $spef($corner): $message"
+    }
+  }
+} else {
+  if {$parasitics eq "global_route"} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+    if {[catch {global_route -congestion_iterations 50} message]} {
+      fail "global route: $message"
+    }
+  }
+  estimate
+  puts "path_classes: parasitics estimated from the $parasitics"
 }
 if {[catch {read_constraints path_classes 1} message]} {
   fail $message
@@ -59,18 +97,31 @@ if {[catch {read_constraints path_classes 1} message]} {
 
 # Check the parasitic annotation
 # The unread register port inputs have no load and no parasitics. A cell pin without them means that the
-# SPEF does not belong to the database.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "cannot read report_parasitic_annotation"
+# SPEF does not belong to the database. Estimates are made again after the constraints, which set the loads.
+if {$parasitics eq "spef"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    fail "cannot read report_parasitic_annotation"
+  }
+  set bare_pins [regexp -all -inline -line {^\s+\S+/\S+\s*$} $annotation]
+  if {[llength $bare_pins]} {
+    fail "[llength $bare_pins] drivers without parasitics, first [string trim [lindex $bare_pins 0]]"
+  }
+  puts "path_classes: parasitics read, $unannotated unloaded ports without any"
+} else {
+  estimate
 }
-set bare_pins [regexp -all -inline -line {^\s+\S+/\S+\s*$} $annotation]
-if {[llength $bare_pins]} {
-  fail "[llength $bare_pins] drivers without parasitics, first [string trim [lindex $bare_pins 0]]"
-}
-puts "path_classes: parasitics read, $unannotated unloaded ports without any"
+set worst_setup [sta::worst_slack -max -corner SS]
+set worst_hold [sta::worst_slack -min -corner FF]
+set setup_tns [sta::total_negative_slack -max -corner SS]
+set hold_tns [sta::total_negative_slack -min -corner FF]
+set setup_failing [llength [find_timing_paths -path_delay max -corner SS -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+set hold_failing [llength [find_timing_paths -path_delay min -corner FF -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+# The timer reports slack in the library's unit, ps.
+puts [format "path_classes: SS setup worst %.1f ps, tns %.1f ps, %d failing endpoints" $worst_setup $setup_tns $setup_failing]
+puts [format "path_classes: FF hold worst %.1f ps, tns %.1f ps, %d failing endpoints" $worst_hold $hold_tns $hold_failing]
 
 # Find the SRAMs
 set sram_names {}

@@ -3,7 +3,7 @@
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/setup.tcl
 set design_db [expr {[info exists ::env(DESIGN_DB)] ? $::env(DESIGN_DB) : "$build_dir/6_final.odb"}]
-set spef_file [expr {[info exists ::env(SLEW_SPEF)] ? $::env(SLEW_SPEF) : "$root_dir/build/signoff/full/parasitics/SS.spef"}]
+set spef_file [expr {[info exists ::env(SLEW_SPEF)] ? $::env(SLEW_SPEF) : "$signoff_dir/parasitics/SS.spef"}]
 set slew_limit 320.0
 set band 0.10
 

@@ -2,7 +2,7 @@
 
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/setup.tcl
-set limits_file $root_dir/signoff/ajloun_hdr.limits.toml
+set limits_file $root_dir/signoff/$grade_name.limits.toml
 set planned_cells 50000
 set passed 0
 set failed 0
