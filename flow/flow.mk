@@ -14,7 +14,7 @@ OPENROAD_RUN := timeout 3600 openroad -exit -no_init -threads 4
 export FLOW_HOME
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place check-floorplan signoff-early FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-stage signoff-early signoff-early-floorplan FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -89,5 +89,14 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 # Constraints and taps on the placed database
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $<
+
+# Constraints and taps on the floorplan, with an output folder of its own
+signoff-early-floorplan: $(FLOW_BUILD)/2_floorplan.odb
+	signoff run $(CONFIG) --early $< --out build/signoff/$(GRADE).early_floorplan
+
+# Floorplan and scan targets on the floorplan, against the base grade's floorplan
+check-floorplan-stage: $(FLOW_BUILD)/2_floorplan.odb build/$(BASE_GRADE)/2_floorplan.odb
+	CHECK_STAGE=floorplan PLACE_DB=$(abspath $<) FLOORPLAN_REFERENCE=$(abspath build/$(BASE_GRADE)/2_floorplan.odb) \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 FORCE:

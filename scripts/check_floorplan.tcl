@@ -5,8 +5,18 @@ source $root_dir/flow/setup.tcl
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/2_1_floorplan.odb"}]
 set place_db [expr {[info exists ::env(PLACE_DB)] ? $::env(PLACE_DB) : "$build_dir/3_place.odb"}]
 set limits_file $root_dir/signoff/$grade_name.limits.toml
+# CHECK_STAGE=floorplan judges a database from before placement (PLACE_DB pointing at 2_floorplan.odb): the
+# keep-out and the chains, which need placed cells and stitched chains, are then not judged, and every flop
+# outside the reset synchronizers is checked to be a scan flop instead.
+set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placement"}]
+if {$check_stage ni {floorplan placement}} {
+  error "check: unknown CHECK_STAGE $check_stage"
+}
+# FLOORPLAN_REFERENCE names another grade's database, whose outline, memories and pins this one must equal.
+set reference_db [expr {[info exists ::env(FLOORPLAN_REFERENCE)] ? $::env(FLOORPLAN_REFERENCE) : ""}]
 set passed 0
 set failed 0
+set not_judged 0
 
 proc result {name ok detail} {
   global passed failed
@@ -19,7 +29,13 @@ proc result {name ok detail} {
   }
 }
 
-foreach path [list $floorplan_db $place_db $limits_file] {
+proc not_judged {name reason} {
+  global not_judged
+  incr not_judged
+  puts "check: $name not judged ($reason)"
+}
+
+foreach path [concat [list $floorplan_db $place_db $limits_file] [expr {$reference_db eq "" ? {} : [list $reference_db]}]] {
   if {![file exists $path]} {
     error "check: $path is missing"
   }
@@ -106,6 +122,9 @@ foreach inst $macros {
   }
 }
 set intruders 0
+if {$check_stage eq "floorplan"} {
+  not_judged keepout "cells are not placed before placement"
+} else {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} {
     continue
@@ -120,6 +139,7 @@ foreach inst [$block getInsts] {
   }
 }
 result keepout [expr {$intruders == 0}] "$intruders cells within 2 um of a memory"
+}
 
 # Pins: edges and the frozen north order
 # Swapping wgt_tdata[0] and wgt_tdata[1] in a copy of 3_place.odb (place_pin on both) and pointing PLACE_DB
@@ -284,7 +304,71 @@ foreach net {VDD VSS} {
        [llength $stacks] [expr {double($worst) / $dbu}] [expr {double($stack_limit) / $dbu}] $worst_rail]
 }
 
+# Scan flops before the chains are stitched
+# Scan replacement runs in the floorplan stage. Every flop but the two stages of each reset synchronizer, which
+# stay out of the chains, must be a scan flop by then.
+if {$check_stage eq "floorplan"} {
+  set scan_flops 0
+  set plain {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      incr scan_flops
+    } elseif {[regexp {^(DFF|ASYNC_DFF)} $master] && ![regexp {^u_(core|cfg)_reset_sync\.stage[12]_q} [$inst getName]]} {
+      lappend plain [$inst getName]
+    }
+  }
+  result scan_flops [expr {$scan_flops > 0 && ![llength $plain]}] \
+    "$scan_flops scan flops, [llength $plain] other flops outside the reset synchronizers [lrange $plain 0 4]"
+  not_judged scan_chains "the chains are stitched in placement"
+}
+
+# Outline, memories and pins against another grade
+# The grades share one outline, memory placement and pin plan, so that a parent can place either in the same
+# spot. Each memory's name, origin and orientation, every pin's name, layer and box, and the die and core
+# must equal those of the reference database.
+proc floorplan_summary {block} {
+  set lines {}
+  lappend lines "die [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]"
+  lappend lines "core [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend lines "macro [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+  }
+  foreach term [$block getBTerms] {
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend lines "pin [$term getName] [$term getSigType] [$term getIoType] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+  return [lsort $lines]
+}
+if {$reference_db ne ""} {
+  set reference [odb::dbDatabase_create]
+  odb::read_db $reference $reference_db
+  set own_lines [floorplan_summary $block]
+  set reference_lines [floorplan_summary [[$reference getChip] getBlock]]
+  set missing {}
+  set extra {}
+  foreach line $reference_lines {
+    if {$line ni $own_lines} {
+      lappend missing $line
+    }
+  }
+  foreach line $own_lines {
+    if {$line ni $reference_lines} {
+      lappend extra $line
+    }
+  }
+  result reference [expr {![llength $missing] && ![llength $extra] && [llength $own_lines] > 8}] \
+    [format "%d items of outline, memories and pins against %s, %d differ, first: %s" [llength $own_lines] \
+       [file tail $reference_db] [expr {[llength $missing] + [llength $extra]}] [lindex [concat $missing $extra] 0]]
+}
+
 # Scan chains, traced from scan_in to scan_out through buffers and the lockup latch
+if {$check_stage eq "placement"} {
 proc sinks {net} {
   set found {}
   set pending [list $net]
@@ -380,8 +464,9 @@ set main [lrange $lengths 0 end-1]
 set spread [expr {[tcl::mathfunc::max {*}$main] - [tcl::mathfunc::min {*}$main]}]
 result scan_chains [expr {![llength $chain_errors] && $spread <= 1 && $chained == $scan_flops}] \
   "lengths [join $lengths { }], $chained of $scan_flops scan flops [join $chain_errors {, }]"
+}
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $not_judged not judged"
 if {$failed} {
   exit 1
 }

@@ -2,9 +2,14 @@
 # Each grade keeps its check results apart.
 CHECKS_DIR := build/checks/$(GRADE)
 
-.PHONY: checks four-state scan-shift targets tree-chains
+.PHONY: checks four-state scan-shift targets tree-chains lef-match
 
-checks: four-state scan-shift targets tree-chains
+# A grade other than the base also has its abstract compared with the base grade's released one.
+checks: four-state scan-shift targets tree-chains $(if $(filter-out $(BASE_GRADE),$(GRADE)),lef-match)
+
+# Outline, pins and supply pins of this grade's abstract against the base grade's released abstract
+lef-match:
+	$(PYTHON) scripts/compare_lef.py views/$(FLOW_DESIGN).lef $(FLOW_BUILD)/views/$(FLOW_DESIGN).lef
 
 # Reset of both domains in four-state simulation
 four-state:

@@ -2,7 +2,8 @@
 
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/setup.tcl
-set setup_count 50
+# PATH_SETUP_COUNT widens the set of worst setup endpoints, which the skew trace also reads.
+set setup_count [expr {[info exists ::env(PATH_SETUP_COUNT)] ? $::env(PATH_SETUP_COUNT) : 50}]
 set hold_count 50
 set sram_count 20
 
@@ -324,8 +325,169 @@ proc report_directions {out_paths in_paths} {
     [dict get [lindex [worst $out_paths 1] 0] slack] [dict get [lindex [worst $in_paths 1] 0] slack]]
 }
 
+# Trace the skew of the worst setup paths to the clock tree
+# For each path the clock of the launch and of the capture register is followed back through the tree to
+# the port, and the two routes are compared from the last cell that they share. Each side's delay from there
+# is split at its clock gate (ICG): the tree ahead of the gate, the gate itself, and the tree below it. A
+# register without a gate above it counts as free-running. Paths are then grouped by the pair of gates.
+proc clock_route {clock_pin} {
+  # {pin ...} from the register's clock pin back to the clock port, through buffers and gates
+  set route [list $clock_pin]
+  set pin $clock_pin
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      return $route
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return $route
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      fail "no driver on clock net [$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+    lappend route [get_pins [$inst getName]/[[$driver getMTerm] getName]] [get_pins [$inst getName]/$input]
+    set pin [get_pins [$inst getName]/$input]
+  }
+  fail "clock route of [get_full_name $clock_pin] longer than 64 cells"
+}
+proc arrival_at {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times clk $corner]} {
+    fail "no $corner clk arrival at [get_full_name $pin]"
+  }
+  return [picoseconds [dict get $times clk $corner]]
+}
+proc clock_pin_of {pin} {
+  set clock_pin ""
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      set clock_pin [[$edge from] pin]
+    }
+  }
+  $edges finish
+  return $clock_pin
+}
+proc endpoint_clock_pin {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  foreach name {CLK clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return [get_pins [$inst getName]/$name]
+    }
+  }
+  fail "no clock pin on [$inst getName]"
+}
+proc split_side {route common corner} {
+  # delay from the shared cell to the gate input, through the gate, and below it; and the gate's name
+  set names [lmap pin $route { get_full_name $pin }]
+  set gate ""
+  set gate_in ""
+  set gate_out ""
+  foreach pin $route {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gate [$inst getName]
+      set gate_in [get_pins $gate/CLK]
+      set gate_out [get_pins $gate/GCLK]
+      break
+    }
+  }
+  set leaf [arrival_at [lindex $route 0] $corner]
+  set start [arrival_at $common $corner]
+  if {$gate eq ""} {
+    return [list free [expr {$leaf - $start}] 0.0 0.0]
+  }
+  set in [arrival_at $gate_in $corner]
+  set out [arrival_at $gate_out $corner]
+  return [list $gate [expr {$in - $start}] [expr {$out - $in}] [expr {$leaf - $out}]]
+}
+proc room {direction inst corner} {
+  set ends [find_timing_paths -path_delay max -corner $corner $direction [get_cells [$inst getName]] -group_path_count 1 \
+              -endpoint_path_count 1 -sort_by_slack]
+  set worst ""
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? 1e6 : $worst}]
+}
+proc trace_skew {paths corner} {
+  set pairs {}
+  foreach path $paths {
+    set start [dict get $path start]
+    set end [dict get $path end]
+    if {[$start is_top_level_port] || [$end is_top_level_port]} {
+      continue
+    }
+    set launch_pin [clock_pin_of $start]
+    if {$launch_pin eq ""} {
+      continue
+    }
+    set launch_route [clock_route $launch_pin]
+    set capture_route [clock_route [endpoint_clock_pin $end]]
+    set launch_names [lmap pin $launch_route { get_full_name $pin }]
+    set common ""
+    foreach pin $capture_route {
+      if {[get_full_name $pin] in $launch_names} {
+        set common $pin
+        break
+      }
+    }
+    if {$common eq ""} {
+      fail "the clocks of [get_full_name $start] and [get_full_name $end] share no cell"
+    }
+    set launch_side [split_side $launch_route $common $corner]
+    set capture_side [split_side $capture_route $common $corner]
+    set key [list [lindex $launch_side 0] [lindex $capture_side 0]]
+    # Room for useful skew: the worst setup slack into the launch register and out of the capture register
+    set before [room -to [[sta::sta_to_db_pin $launch_pin] getInst] $corner]
+    set after [room -from [[sta::sta_to_db_pin $end] getInst] $corner]
+    dict lappend pairs $key [list [lrange $launch_side 1 end] [lrange $capture_side 1 end] [get_full_name $common] $before $after]
+  }
+  puts "path_classes: skew by clock gate pair over the worst setup paths at $corner (launch, capture; ps from the shared cell: ahead of the gate / gate / below the gate)"
+  set rows {}
+  dict for {key items} $pairs {
+    set sums [lrepeat 6 0.0]
+    set commons {}
+    set before_worst 1e6
+    set after_worst 1e6
+    foreach item $items {
+      lassign $item launch capture common before after
+      set before_worst [expr {min($before_worst, $before)}]
+      set after_worst [expr {min($after_worst, $after)}]
+      set values [concat $launch $capture]
+      set sums [lmap sum $sums value $values { expr {$sum + $value} }]
+      dict incr commons $common
+    }
+    set count [llength $items]
+    set means [lmap sum $sums { expr {$sum / $count} }]
+    lassign $means l_pre l_gate l_post c_pre c_gate c_post
+    set skew [expr {($c_pre + $c_gate + $c_post) - ($l_pre + $l_gate + $l_post)}]
+    lappend rows [list $skew $count $key $means [lindex [lsort -stride 2 -index 1 -integer -decreasing $commons] 0] \
+      $before_worst $after_worst]
+  }
+  puts "path_classes:   (mean clock arrivals at $corner, early and late averaged; the path's own figures add the derate on the unshared part)"
+  foreach row [lsort -integer -decreasing -index 1 $rows] {
+    lassign $row skew count key means common before after
+    lassign $means l_pre l_gate l_post c_pre c_gate c_post
+    puts [format "path_classes:   %3d paths, capture minus launch %6.1f ps: launch %s %.1f/%.1f/%.1f, capture %s %.1f/%.1f/%.1f, shared from %s; worst slack into launch %.1f, out of capture %.1f" \
+      $count $skew [lindex $key 0] $l_pre $l_gate $l_post [lindex $key 1] $c_pre $c_gate $c_post $common $before $after]
+  }
+}
+
 # Report by class
 report_set "setup at SS, worst $setup_count endpoints" $setup_paths max SS
+trace_skew $setup_paths SS
 report_set "hold at FF, worst $hold_count endpoints" $hold_paths min FF
 report_set "SRAM setup at SS, worst $sram_count endpoints" $sram_setup max SS
 report_directions $setup_out $setup_in

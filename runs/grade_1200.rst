@@ -1,0 +1,138 @@
+Speed grade 1200 MHz
+====================
+
+The 1200 MHz grade (level ``ajloun_hdr_1200``) is the same block as the base
+grade: the RTL of ``faed8b6``, the same outline, memories and pins, closed
+with ``clk`` at 833 ps instead of 941 ps. Uncertainty, derates and corners are
+the base grade's. The stream budgets keep their share of the cycle (raw
+336 ps, HDR 372 ps, weights 416 ps) and crossings and asynchronous inputs are
+bounded to 833 ps. ``constraints/grade.sdc`` holds these figures for both
+grades, and ``make GRADE=ajloun_hdr_1200`` builds the grade into
+``build/ajloun_hdr_1200``.
+
+This record holds the study of the released layout at 833 ps, each closure
+attempt with its run and figures, and where the grade stands against the base.
+
+Study: release 1.2 at 833 ps
+----------------------------
+
+Before any grade build, the release 1.2 layout was timed with the grade's
+constraints. ``scripts/path_classes.tcl`` read the routed database
+(``6_final.odb`` of the flow of ``b6bcbae``) with the SPEF of the release 1.2
+sign-off run at SS and FF, with ``GRADE=ajloun_hdr_1200``. The same layout
+was also read at two earlier stages with estimated parasitics, the mode that
+the script gained for unrouted databases (``PATH_PARASITICS``): ``4_cts.odb``
+estimated from placement, and ``5_1_grt.odb`` estimated from a global route
+that the script runs again with the flow's layers and adjustment.
+
+==============================  ===================  ===================  ===================
+Release 1.2 at 833 ps           routed, extracted    global route,        clock tree,
+                                (sign-off SPEF)      estimated            placement estimate
+==============================  ===================  ===================  ===================
+SS setup, worst                 -82.0 ps             -80.8 ps             -95.7 ps
+SS setup, total negative        -19,157.5 ps         -27,649.5 ps         -26,187.6 ps
+SS setup, failing endpoints     702                  780                  683
+FF hold, worst                  +10.0 ps             -0.2 ps              +0.9 ps
+FF hold, failing endpoints      0                    1                    0
+==============================  ===================  ===================  ===================
+
+The worst path is the base grade's (+25.97 ps at 941 ps) less the 108 ps of
+the shorter period. The global-route estimate reads the worst setup path
+within 1.2 ps of the extraction, and the placement estimate 13.7 ps worse, so
+attempts are judged at global route and, earlier, at the tree with that
+pessimism in mind. Hold at FF holds by 10.0 ps, since hold does not depend on
+the period; it will move with every skew or threshold change.
+
+Classes of the worst paths, routed and extracted:
+
+=====================  ==========================  =========================
+Class                  SS setup, 750 worst         FF hold, 50 worst
+                       endpoints (worst, ps)       endpoints (worst, ps)
+=====================  ==========================  =========================
+clock-gate enable      13 (-3.5)                   0
+into or out of SRAM    0                           0
+scan input             0                           45 (+10.0)
+port                   0                           0
+register to register   737 (-82.0)                 5 (+11.0)
+=====================  ==========================  =========================
+
+The worst SRAM paths keep 75.1 ps of setup (into ``u_weight_bank1``) and
+23.2 ps of hold at 833 ps. No port path is among the 750 worst: the budgets
+shrink with the period. The worst path is unchanged from the base grade:
+
+.. code-block:: text
+
+   worst register to register: u_network_sequencer.step_q[23]$_DFF_P_/QN to u_requantizer.g_pipe[1].low_sum_q[9]$_DFF_P_/D,
+     slack -82.0 ps, launch clock 347.7 ps, capture clock 295.6 ps, data 810.6 ps
+   capture minus launch clock over 750 clocked paths: mean -49.0 ps, -147.2 to -19.4 ps
+
+Where the capture-early skew comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each of the 750 paths the script followed the clock of the launch and of
+the capture register back to the port, found the last cell that both share,
+and split each side's delay at its clock gate. The figures are mean clock
+arrivals at SS (early and late averaged). Grouped by the pair of gates, with
+the worst setup slack into the launch registers and out of the capture
+registers, which is the room for useful skew:
+
+=====  ====================  =================================  ===========  ===========  =========  =========
+Paths  Launch                Capture                            Shared from  Mean skew    Room into  Room out
+                                                                             (ps)         launch     of capture
+=====  ====================  =================================  ===========  ===========  =========  =========
+302    free-running          ``u_requantizer`` pipe tree gates  root buffer  -1.3 to      +121.9     +400.6 to
+                                                                             -5.6         to +655    +455.8
+138    ``u_requantizer``     ``u_requantizer`` product gates    level 1-3    -18.9 to     -45.7 to   -16.2 to
+       input gates                                                           +6.8         -10.9      +46.7
+57     ``u_lane_array``      lane accumulator gates             level 0-1    -20.3 to     +448.9     +246.1
+       pipeline gates                                                        +5.2         to +552.5  to +345.0
+44     free-running          ``u_row_sequencer`` column gate    root buffer  +25.7        +255.1     +192.2
+25     free-running          lane pipeline gates                root buffer  +4.3 to      +50.3      +102.2
+                                                                             +9.5
+184    other pairs           (kernel apply, exposure merge,     mixed        -20 to +24   -33.9 to   -52.7 to
+                             requantizer merge and input)                                 +701       +524
+=====  ====================  =================================  ===========  ===========  =========  =========
+
+The mean arrivals of the launch and capture clocks differ by only 1 to 6 ps
+on the 302 paths of the largest group, yet the paths' own figures put the
+capture clock 49 ps before the launch. The difference is on-chip variation:
+the launch clock is timed late (derate 1.05) and the capture clock early
+(0.95), and each arrival is the late or the early one rather than their mean.
+This acts on the unshared part of the two clock paths, and on these paths that
+is nearly the whole tree, because the tree builder grows the free-running
+registers (below ``clkbuf_regs_0_clk``) and the clock gates as two trees that
+meet only at ``clk_root_buffer``. From there the free-running launch clock
+runs 277 ps; the capture clock 170 ps to the pipe's ``u_tree_gate``, 19 to
+25 ps through it and 77 to 89 ps below it. The derate alone takes 5% of about
+275 ps on each side, 28 ps; the shared part adds about 7 ps, which common-path
+pessimism removal gives back in the slack.
+
+So the skew that costs the worst paths is not an imbalance that balancing can
+remove: the branches stay apart because they hang on different trees. Two
+things shorten it at its cause: moving the capture clock of a group later
+where the paths after it have room (the 302 paths end on registers whose own
+paths keep 400 ps or more), and shortening the unshared insertion. The
+second group (138 paths, input to product stage of each requantizer pipe)
+has no room either side: it is a chain of stages that are all short of time,
+and only a faster data path helps there.
+
+The data path itself does not fit either. The worst path carries 810.6 ps of
+data against a zero-skew limit of 781 ps at 833 ps (the period less the setup
+uncertainty, the capture register's setup time and the derate on the shared
+clock), so even with the skew removed it needs about 30 ps from faster cells.
+
+Plan drawn from the study
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Build the grade with the base flow unchanged at 833 ps, as the reference
+   for every later change (timing-driven placement and repair now see the
+   shorter period).
+2. Useful skew on the gated branches whose registers end failing paths and
+   start paths with room, first the four requantizer tree gates, at the clock
+   stage before the chains are reordered, with hold repaired at the tree and
+   at global route.
+3. SLVT and sizing on the remaining critical paths, within the 35% share.
+
+Synthesis keeps the 650 ps mapping: the grade's ``1_synth.v`` is byte for
+byte the base grade's, since synthesis reads neither the period nor the
+grade.
