@@ -54,8 +54,11 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $sram_pins] SRAM clock pins set aside"
 
 # Build both trees
-set buffer BUFx12_ASAP7_75t_$primary_suffix
-clock_tree_synthesis -root_buf $buffer -buf_list $buffer -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 \
+# The tree's flavour is the grade's (setup.tcl): LVT for the base grade, SLVT for the 1200 MHz grade, whose
+# shorter insertion leaves less of the on-chip derate on the unshared clock paths (runs/grade_1200.rst).
+set buffer BUFx12_ASAP7_75t_$clock_suffix
+set clock_library asap7sc7p5t_INVBUF_[dict get $grade_flow $grade_name clock_flavor]_SS_nldm_211120
+clock_tree_synthesis -root_buf $buffer -buf_list $buffer -library $clock_library \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Take out the tree builder's latency buffers
@@ -240,6 +243,87 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 report_clock_tree clock_balanced
+
+# Useful skew on gated branches
+# At 833 ps most failing setup paths end on registers behind a few clock gates (the requantizer pipes' tree
+# gates) whose launch clock shares only the root buffer with theirs, while the paths from those registers keep
+# 400 ps or more (runs/grade_1200.rst). Such a branch is delayed by one BUFx2 ahead of its gate a round, while
+# the worst setup slack into its registers is below the margin, the worst slack out of them exceeds the slack
+# into them by more than two steps, and the last step gained at least 3 ps into them. Free-running registers
+# are not moved. Skew is settled here, before the SRAMs are hung and the chains are reordered by arrival, and
+# hold is repaired after it, at the tree and at global route.
+if {$useful_skew} {
+  set skew_margin 20.0
+  set skew_step 20.0
+  set regs_of {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $gate_of $name]} {
+      dict lappend regs_of [[dict get $gate_of $name] getName] [$pin instance]
+    }
+  }
+  proc branch_room {regs} {
+    set into 1e6
+    set out 1e6
+    foreach reg $regs {
+      set pins [$reg pin_iterator]
+      while {[$pins has_next]} {
+        set pin [$pins next]
+        set direction [get_property $pin direction]
+        set name [get_property $pin lib_pin_name]
+        if {$direction eq "input" && $name eq "D"} {
+          set slack [get_property $pin slack_max]
+          if {[string is double -strict $slack]} {
+            set into [expr {min($into, $slack)}]
+          }
+        } elseif {$direction eq "output"} {
+          set slack [get_property $pin slack_max]
+          if {[string is double -strict $slack]} {
+            set out [expr {min($out, $slack)}]
+          }
+        }
+      }
+      $pins finish
+    }
+    return [list $into $out]
+  }
+  estimate_parasitics -placement
+  set last_into {}
+  set skewed {}
+  for {set round 1} {$round <= 10} {incr round} {
+    set delayed 0
+    dict for {gate_name regs} $regs_of {
+      lassign [branch_room $regs] into out
+      if {$into >= $skew_margin || $out - $into <= 2 * $skew_step} {
+        continue
+      }
+      if {[dict exists $last_into $gate_name] && $into - [dict get $last_into $gate_name] < 3.0} {
+        continue
+      }
+      dict set last_into $gate_name $into
+      set gate [$block findInst $gate_name]
+      lassign [$gate getLocation] x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_suffix -load_pins [get_pins $gate_name/CLK] \
+        -buffer_name skew_buffer -net_name skew_clock \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      dict incr skewed $gate_name
+      incr delayed
+    }
+    estimate_parasitics -placement
+    puts [format "clock: useful skew round %d, %d branches delayed, worst setup %.1f ps" $round $delayed \
+      [sta::worst_slack -max]]
+    if {!$delayed} {
+      break
+    }
+  }
+  dict for {gate_name count} $skewed {
+    lassign [branch_room [dict get $regs_of $gate_name]] into out
+    puts [format "clock: useful skew %s, %d buffers, worst setup into its registers %.1f ps, out of them %.1f ps" \
+      $gate_name $count $into $out]
+  }
+  puts "clock: useful skew on [dict size $skewed] branches"
+  detailed_placement
+}
 
 # Hang each SRAM on the register tree, 150 ps ahead of the registers at SS
 # Hold into an SRAM is the tight side of its paths: release 1.0, with the SRAMs 43 to 88 ps ahead, ended at

@@ -12,6 +12,19 @@ set GRADE [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : $design}]
 set grade_name $GRADE
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? [file normalize $::env(BUILD_DIR)] : "$root_dir/build/$grade_name"}]
 set signoff_dir $root_dir/build/signoff/$grade_name
+
+# Flow settings of each grade
+# useful_skew: the clock stage delays gated branches whose registers end failing setup paths while the paths
+# from them have room (flow/clock.tcl). clock_flavor: the threshold flavour of the clock tree's buffers. The
+# base grade is built without useful skew and with LVT tree buffers.
+set grade_flow {
+  ajloun_hdr      {useful_skew 0 clock_flavor LVT}
+  ajloun_hdr_1200 {useful_skew 1 clock_flavor SLVT}
+}
+if {![dict exists $grade_flow $grade_name]} {
+  error "setup: unknown grade $grade_name"
+}
+set useful_skew [dict get $grade_flow $grade_name useful_skew]
 set thread_count 4
 
 # Platform
@@ -24,6 +37,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set vt_flavors {LVT RVT SLVT}
 set vt_suffix {LVT L RVT R SLVT SL}
 set primary_suffix [dict get $vt_suffix [lindex $vt_flavors 0]]
+set clock_suffix [dict get $vt_suffix [dict get $grade_flow $grade_name clock_flavor]]
 
 # Physical views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -136,3 +136,69 @@ Plan drawn from the study
 Synthesis keeps the 650 ps mapping: the grade's ``1_synth.v`` is byte for
 byte the base grade's, since synthesis reads neither the period nor the
 grade.
+
+Attempts
+--------
+
+Every attempt starts from the grade's own placement: ``make
+GRADE=ajloun_hdr_1200 place`` with the flow of ``c055b2b``, whose
+timing-driven placement and repair saw 833 ps (worst setup -121.9 ps, total
+-503.6 ns, 57% utilization, estimated from placement). Synthesis and the
+floorplan are the base grade's, byte for byte. Each attempt ran the clock
+stage (``flow/clock.tcl``) and the global-route stage (``flow/route.tcl``) of
+its flow, at four threads, in a copy of its own; figures are the stages' own
+``clock:`` and ``route_global_repaired:`` lines (placement and global-route
+estimates) and cell counts read from each database. Global routing had no
+overflow in any attempt.
+
+Attempt 1: the base flow at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow of ``c055b2b`` unchanged, so that repair alone answers the shorter
+period: sizing and threshold swaps at the tree with a 10 ps margin, at global
+route with a 30 ps margin.
+
+Attempt 2: useful skew on the gated branches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cause that the study found first: capture clocks that run on a tree of
+their own while the paths after them have room. After the branches are
+balanced, and before the SRAMs are hung and the chains reordered, the clock
+stage delays a gated branch by one ``BUFx2`` ahead of its gate a round while
+the worst setup slack into its registers is under 20 ps, the worst slack out
+of them exceeds it by more than 40 ps, and the last buffer gained at least
+3 ps (``useful_skew`` in ``flow/setup.tcl``, for this grade only). In six
+rounds it delayed 42 branches by one to four buffers, among them the four
+requantizer tree gates (three buffers each), the three product gates, 15 lane
+accumulator gates, and the kernel-apply choice, select and estimate gates.
+Before repair, the total negative slack at the tree fell from -7,473 ps to
+-1,086 ps at the same worst path (-58.2 ps, a path through a hold cell that
+both attempts share).
+
+=============================  ====================  ====================
+At the tree, then global route  Attempt 1             Attempt 2
+=============================  ====================  ====================
+SS setup before tree repair    -58.2 ps (-7,473)     -58.2 ps (-1,086)
+SS setup after tree repair     -12.9 ps              -11.4 ps
+FF hold after tree repair      -3.7 ps               -4.9 ps
+clk at SS, registers           324-424 ps, mean      323-436 ps, mean
+                               354.7                 361.0
+SS setup, global route         +29.0 ps              +21.0 ps
+FF hold, global route          +9.0 ps               +9.0 ps
+Worst path, global route       requantizer pipe 3    ``wgt_tdata[1]`` to
+                               value to product      ``u_weight_loader``
+                               sum                   ``data_q[1]``
+Cells (without taps)           76,408                76,774
+SLVT, share of cells           5,659, 7.4%           3,931, 5.1%
+Hold cells (HB)                4,515                 4,808
+Power, SS, activity 0.1        122 mW                119 mW
+=============================  ====================  ====================
+
+Both attempts pass the gate for detailed routing: no overflow and setup at
+global route above zero, within the 30 ps margin that the stage repairs to.
+The power line is ``report_power`` at SS with every input at an activity of
+0.1 on the global-route database, so it compares the two and is not the
+workload's figure. Useful skew took 1,728 SLVT cells and 3 mW of it, and cost
+8 ps at global route on a port path: delaying 42 branches moved the mean
+register clock, from which the port budgets count, 6.3 ps later, while
+``u_weight_loader.data_q`` kept its clock.
