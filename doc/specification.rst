@@ -377,13 +377,59 @@ Sizes and margins
   ``(2W + 12)`` slots between the last input quad of a frame and the first of
   the next.
 
+Speed grades
+------------
+
+The block is built in two speed grades, each a sign-off level of its own. A
+second grade serves sensor pipes that need more than 4K30. Both have the same
+RTL, the same outline, memories, pins and supply pins, so that a parent can
+place either grade in the same spot; they differ in the period of ``clk`` and
+in what follows from it.
+
+====================================  ==============================  ==============================
+Item                                  Base grade, ``ajloun_hdr``      Grade 1200, ``ajloun_hdr_1200``
+====================================  ==============================  ==============================
+``clk`` period                        941 ps                          833 ps (1.2005 GHz)
+Setup and hold uncertainty, OCV,      28 and 8 ps, 5%, SS setup and   the same
+corners                               FF hold
+Raw, HDR and weight budgets           380, 420 and 470 ps             336, 372 and 416 ps (the same
+                                                                      shares of the cycle)
+Register port, scan shift             1.8 ns on ``cfg_clk`` 4 ns;     the same
+                                      100 MHz
+Crossings and asynchronous inputs     941 ps                          833 ps
+Throughput                            at least 265 Mpixel/s           at least 300 Mpixel/s
+Power on the workload at SS           53.756 mW (release 1.2)         at most 66 mW
+SLVT share, cells, IR drop, routing   at most 35%; at most 100,000;   the same
+                                      3% per rail; signals M1 to M7
+Outline, pins, supply pins            218.700 x 145.800 um, the pin   identical
+                                      order and places of release
+                                      1.2
+Slice registers                       within one row of their sites   the same sites, the same rule
+                                      after routing
+Port-register skew (own aim)          within 5% of the period,        41.65 ps
+                                      47.05 ps
+Clock-pin slew, data slew (own aims)  60 ps at TT; no data pin        the same
+                                      within 10% of 320 ps
+====================================  ==============================  ==============================
+
+At 16 cycles a quad, 833 ps gives 4 pixels / (16 x 0.833 ns) =
+300.1 Mpixel/s. The power ceiling of the grade scales only switching power
+with the clock: the SRAMs' figure is the specification's fixed 1.5 mW for
+each 256x64 and 3 mW for each 64x256 macro at either clock (an estimate, since
+the SRAM views are typical only), and leakage does not follow the clock, so
+about 58.7 mW is expected before the faster cells and repair that the
+shorter period takes. ``constraints/grade.sdc`` holds each grade's period,
+budgets and crossing bound, and ``make GRADE=ajloun_hdr_1200`` builds the
+grade into ``build/ajloun_hdr_1200``.
+
 Clocks, resets and modes
 ------------------------
 
 ==========  ==========  ============================  ============================================
 Clock       Port        Period                        Domain
 ==========  ==========  ============================  ============================================
-clk         clk         941 ps (func), 10 ns (shift)  everything but the register port's front
+clk         clk         941 ps (func; 833 ps in       everything but the register port's front
+                        grade 1200), 10 ns (shift)
 cfg_clk     cfg_clk     4 ns (func), 10 ns (shift)    register port front, asynchronous to clk
 ==========  ==========  ============================  ============================================
 

@@ -54,8 +54,7 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $sram_pins] SRAM clock pins set aside"
 
 # Build both trees
-# The tree's flavour is the grade's (setup.tcl): LVT for the base grade, SLVT for the 1200 MHz grade, whose
-# shorter insertion leaves less of the on-chip derate on the unshared clock paths (runs/grade_1200.rst).
+# The tree's flavour is the grade's (clock_flavor in setup.tcl).
 set buffer BUFx12_ASAP7_75t_$clock_suffix
 set clock_library asap7sc7p5t_INVBUF_[dict get $grade_flow $grade_name clock_flavor]_SS_nldm_211120
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer -library $clock_library \

@@ -16,10 +16,12 @@ set signoff_dir $root_dir/build/signoff/$grade_name
 # Flow settings of each grade
 # useful_skew: the clock stage delays gated branches whose registers end failing setup paths while the paths
 # from them have room (flow/clock.tcl). clock_flavor: the threshold flavour of the clock tree's buffers. The
-# base grade is built without useful skew and with LVT tree buffers.
+# base grade is built without useful skew. An SLVT tree for the 1200 MHz grade shortened the insertion by
+# 44 ps but ended global route 20 ps worse than LVT (attempt 3 in runs/grade_1200.rst), so both grades keep
+# LVT tree buffers.
 set grade_flow {
   ajloun_hdr      {useful_skew 0 clock_flavor LVT}
-  ajloun_hdr_1200 {useful_skew 1 clock_flavor SLVT}
+  ajloun_hdr_1200 {useful_skew 1 clock_flavor LVT}
 }
 if {![dict exists $grade_flow $grade_name]} {
   error "setup: unknown grade $grade_name"
