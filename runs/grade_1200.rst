@@ -202,3 +202,55 @@ workload's figure. Useful skew took 1,728 SLVT cells and 3 mW of it, and cost
 8 ps at global route on a port path: delaying 42 branches moved the mean
 register clock, from which the port budgets count, 6.3 ps later, while
 ``u_weight_loader.data_q`` kept its clock.
+
+Attempt 3: useful skew on an SLVT clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second cause that the study found: the derate acts on the whole unshared
+insertion, so a shorter tree takes less of it from every path. Attempt 3 is
+attempt 2 with the tree's ``BUFx12`` in SLVT (``clock_flavor`` in
+``flow/setup.tcl``). The mean register insertion of ``clk`` at SS fell from
+361.0 ps to 318.9 ps after the tree, and the worst setup before tree repair
+from -58.2 ps to -36.4 ps (total -903 ps), with useful skew on 35 branches.
+Global route then ended worse:
+
+=============================  ====================
+Attempt 3                      Figure
+=============================  ====================
+SS setup after tree repair     -21.3 ps
+FF hold after tree repair      -4.1 ps
+SS setup, global route         +0.6 ps
+FF hold, global route          +7.6 ps
+Cells (without taps)           76,181
+SLVT, share of cells           5,590, 7.3%
+Hold cells (HB)                4,314
+=============================  ====================
+
+Its worst path at global route, like the one that limits the tree stage of
+attempts 1 and 2, runs through hold cells that repair put on a scan hop:
+
+.. code-block:: text
+
+   u_exposure_merge.g_pending[7].entry_a_q[1]$_DFF_P_/QN
+     hold15097/Y (HB4xp67_ASAP7_75t_R)  111.8 ps
+     hold12107/Y (HB4xp67_ASAP7_75t_R)  176.6 ps, fanout 2
+     ... to u_exposure_merge.read_data_q[1]$_DFF_P_/D, slack +0.6 ps
+
+The second hold cell drives both the next scan input and the functional
+logic, so the functional path carries 288 ps of hold delay. Hold misses
+before tree repair were about the same as in attempt 2 (total -34.7 ns at FF
+against -34.8 ns). Once global route met both setup and hold in its first
+round, the stage stopped, as it is written to, short of its 30 ps setup
+margin. The SLVT tree was therefore not kept. Hold cells that serve a
+functional load as well as a scan input are a cost in every attempt; the
+flow does not yet keep them off functional loads.
+
+Choice
+~~~~~~
+
+Attempt 2 is the grade's flow: useful skew on the gated branches, the LVT
+tree, and the base grade's repair. It passes the gate at global route with
++21.0 ps of setup and +9.0 ps of hold, and needs 1,728 fewer SLVT cells and
+about 2.5% less power than attempt 1, which ends at +29.0 ps. The grade's
+build in the checkout (``make GRADE=ajloun_hdr_1200``, flow of ``a14b4f2``)
+runs the same scripts with the same settings from placement on.
