@@ -133,12 +133,20 @@ $(GRADE_VIEWS)/%.lib: $(FLOW_BUILD)/views/$(FLOW_DESIGN)_FF.lib
 	@echo "release: $@"
 
 # Full build, sign-off and the project's own checks
-# Sign-off runs with the release bars in the background while the checks run, so an open item fails the
-# run, and the target fails if either fails.
-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/ajloun_hdr_FF.lib
+# make signoff builds and signs off the base grade, then the 1200 MHz grade, in series: each detailed route
+# peaks at about 31 GB, and the machine cannot hold two. The base grade must pass before the grade starts.
+# make signoff-grade does one grade, GRADE. Sign-off runs with the grade's flag (GRADE_RELEASE: --release for
+# a signed-off grade) in the background while the checks run, so an open item fails a release run, and the
+# target fails if either fails.
+.PHONY: signoff-grade
+signoff:
+	$(MAKE) --no-print-directory GRADE=$(BASE_GRADE) signoff-grade
+	$(MAKE) --no-print-directory GRADE=$(FAST_GRADE) signoff-grade
+
+signoff-grade: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/ajloun_hdr_FF.lib
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "flow: signoff run in the background, log in $(SIGNOFF_OUT).log"
-	@signoff run $(CONFIG) --release --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & signoff_pid=$$!; \
+	@echo "flow: $(GRADE) signoff run $(GRADE_RELEASE) in the background, log in $(SIGNOFF_OUT).log"
+	@signoff run $(CONFIG) $(GRADE_RELEASE) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory checks; checks_status=$$?; \
 	wait $$signoff_pid; signoff_status=$$?; \
 	tail -1 $(SIGNOFF_OUT).log; \
