@@ -333,3 +333,73 @@ Each case was settled before the tests were written.
        or outside the parent folder of the lock.
      - The fresh-clone ``make signoff`` of release 1.2, and the release
        notes in the README.
+   * - GR-1
+     - Synthesis mapped at 833 ps gives ABC's unconstrained netlist (its own
+       worst path 767 ps), which placed at +4.9 ps against +40.2 ps for the
+       base's 650 ps mapping, so the grade would start about 35 ps worse.
+     - serious
+     - The grade keeps the 650 ps mapping, which is not a source of time; a
+       tighter mapping only if placed slack improves and utilization stays
+       within its check.
+     - The grade's ``1_synth.v`` equals the base grade's byte for byte, and
+       its first placement, in runs/grade_1200.rst (*Attempts*).
+   * - GR-2
+     - ``make path-classes`` needs a SPEF per corner, which the flow writes
+       only after detailed routing, so a study ordered before detailed
+       routing cannot run.
+     - serious
+     - ``scripts/path_classes.tcl`` takes ``PATH_PARASITICS=placement`` or
+       ``global_route`` for unrouted databases, and the study timed release
+       1.2's routed database at 833 ps first.
+     - The study in runs/grade_1200.rst, on the routed, global-route and
+       tree databases of release 1.2.
+   * - GR-3
+     - CI checks only the grade's bench, so a grade SDC that keeps a 941 ps
+       bound, a wrong limits include or a moved SRAM is first caught after
+       about 2.5 h of flow.
+     - serious
+     - CI adds the grade's synthesis, floorplan with scan, the early sign-off
+       run with the lock, and the floorplan and scan check against the base
+       grade's floorplan.
+     - ``make ci`` (``ci-grade``); the check failed on a copy of the grade's
+       floorplan with one SRAM moved by 0.432 um (runs/grade_1200.rst).
+   * - GR-4
+     - A grade that cannot close fails ``make signoff`` under ``--release``,
+       so the release cannot be tagged and, built first, blocks the base;
+       with no attempt inside the 2% gate there is no routed layout or views.
+     - serious
+     - ``make signoff`` builds the base first, always with ``--release``,
+       then the grade with its own flag; a grade that does not close is
+       routed from its best attempt and taken through the ECO.
+     - ``make signoff`` and the grade's flag (``GRADE_RELEASE``) in the
+       Makefile; the release run of both grades is not yet made.
+   * - GR-5
+     - The 66 mW ceiling was derived by scaling the SRAMs' fixed 13.5 mW and
+       the leakage with the clock.
+     - moderate
+     - Only switching power scales: about 58.7 mW expected, 12% left; the
+       fixed SRAM figure is stated as an estimate.
+     - The grade's sign-off run (power), and the speed-grade section of
+       :doc:`specification` and :doc:`integration`.
+   * - GR-6
+     - Two builds in parallel need about 62 GB against the machine's 47 GB,
+       and staggered peaks still overlap in detailed routing.
+     - serious
+     - The release run builds the two grades in series and records the
+       grade's own peak.
+     - ``make signoff`` runs the grades in series; the grade's detailed
+       route here ran after the base's had ended.
+   * - GR-7
+     - Faster cells and useful skew shorten the scan hops that set hold at
+       FF, and the routed-database ECO refuses setup swaps that break hold.
+     - serious
+     - Hold is repaired at the tree and at global route after each change,
+       and skew is settled before the chains are reordered.
+     - runs/grade_1200.rst, hold at FF after the tree and global route of
+       each attempt.
+   * - GR-8
+     - The zero-skew data limit of the worst path is 781 ps, not 790, and a
+       whole-file DEF hash differs in its header between builds.
+     - minor
+     - Figures corrected; the DEF is hashed from the DESIGN line on.
+     - runs/grade_1200.rst (the study) and runs/release.rst.

@@ -137,6 +137,43 @@ Synthesis keeps the 650 ps mapping: the grade's ``1_synth.v`` is byte for
 byte the base grade's, since synthesis reads neither the period nor the
 grade.
 
+Checks of the grade before layout
+---------------------------------
+
+The early sign-off run of each configuration on a placed database read its
+own bound: ``max_delays_ns=0.941`` for ``signoff/ajloun_hdr.toml`` and
+``0.833`` for ``signoff/ajloun_hdr_1200.toml`` (lock, placement, exceptions,
+constrained and sdc passed in both), and the constraints as read differ only
+in the period, the stream budgets, the scan budgets at half the period and
+the bound.
+
+CI builds the grade's synthesis and floorplan and checks that floorplan
+with ``make check-floorplan-stage`` against the base grade's floorplan
+(``CHECK_STAGE=floorplan``, ``FLOORPLAN_REFERENCE``): the outline, the core,
+each memory's origin and orientation and every pin's layer and box must be
+equal, and every flop outside the reset synchronizers must already be a scan
+flop. On the grade's floorplan it passed 29 checks, with the keep-out and the
+chains not judged before placement (346 items equal). On a copy of that
+floorplan with ``u_raw_rows0.u_macro`` moved by 0.432 um it failed, exit 1,
+while the channel checks still passed:
+
+.. code-block:: text
+
+   check: reference FAIL (346 items of outline, memories and pins against 2_floorplan.odb, 2 differ, first: macro u_raw_rows0.u_macro fakeram_256x64 51408 2160 R0)
+   28 passed, 1 failed, 2 not judged
+
+``scripts/compare_lef.py`` compares a grade's abstract with the base
+grade's released one: size, origin and class, and each pin's direction, use
+and port shapes (obstructions follow each grade's routing and are left out).
+On the release 1.2 abstract against its own build it passed (319 pins, 2
+supply pins, 337 shapes). On a copy with the ``clk`` pin moved by one track
+it failed, exit 1:
+
+.. code-block:: text
+
+   lef_match: pin clk shapes [('M4', (0, 72816, 400, 72840))] against [('M4', (0, 72864, 400, 72888))]
+   CHECK lef_match FAIL: 1 differences between views/ajloun_hdr.lef and /tmp/moved_clk.lef; macro ajloun_hdr, size 218.7 BY 145.8, 319 pins (2 supply) with 337 shapes
+
 Attempts
 --------
 
