@@ -249,18 +249,32 @@ report_clock_tree clock_balanced
 # 400 ps or more (runs/grade_1200.rst). Such a branch is delayed by one BUFx2 ahead of its gate a round, while
 # the worst setup slack into its registers is below the margin, the worst slack out of them exceeds the slack
 # into them by more than two steps, and the last step gained at least 3 ps into them. Free-running registers
-# are not moved. Skew is settled here, before the SRAMs are hung and the chains are reordered by arrival, and
-# hold is repaired after it, at the tree and at global route.
+# are not moved, nor is a branch that clocks a register on a port path, since port budgets count from the
+# mean register clock and sign-off holds those registers within 5% of the period of it. Skew is settled
+# here, before the SRAMs are hung and the chains are reordered by arrival, and hold is repaired after it, at
+# the tree and at global route.
 if {$useful_skew} {
   set skew_margin 20.0
   set skew_step 20.0
+  source $flow_dir/ports.tcl
+  set port_regs [port_registers $block]
   set regs_of {}
+  set port_gates {}
   foreach pin [sta::all_registers -clock_pins] {
     set name [get_full_name $pin]
     if {[dict exists $gate_of $name]} {
-      dict lappend regs_of [[dict get $gate_of $name] getName] [$pin instance]
+      set gate_name [[dict get $gate_of $name] getName]
+      dict lappend regs_of $gate_name [$pin instance]
+      if {[dict exists $port_regs [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+        dict set port_gates $gate_name 1
+      }
     }
   }
+  foreach gate_name [dict keys $port_gates] {
+    dict unset regs_of $gate_name
+  }
+  puts "clock: useful skew leaves out [dict size $port_gates] branches with registers on port paths"
+
   proc branch_room {regs} {
     set into 1e6
     set out 1e6

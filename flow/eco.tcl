@@ -127,72 +127,8 @@ proc failing_paths {side corner target args} {
   return $found
 }
 
-# Registers on port paths
-# A register is on a port path if an input port reaches its data pin, or it reaches an output port, through
-# logic alone. The clock, scan enable and reset ports are left out.
-proc is_register {inst} {
-  return [regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]
-}
-proc port_registers {block} {
-  set found {}
-  set seen {}
-  set queue {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk cfg_clk scan_en rst_n cfg_rst_n}} {
-      lappend queue [$bterm getNet]
-    }
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
-        continue
-      }
-      dict set seen [$inst getName] 1
-      if {[is_register $inst]} {
-        dict set found [$inst getName] 1
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [$out getNet]
-        }
-      }
-    }
-  }
-  set seen {}
-  set queue {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend queue [$bterm getNet]
-    }
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
-      continue
-    }
-    dict set seen [$inst getName] 1
-    if {[is_register $inst]} {
-      dict set found [$inst getName] 1
-      continue
-    }
-    foreach in [$inst getITerms] {
-      if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
-        lappend queue [$in getNet]
-      }
-    }
-  }
-  return $found
-}
+# Registers on port paths (flow/ports.tcl)
+source $flow_dir/ports.tcl
 
 # Worst distance in ps of a port register's clock from the mean, at SS
 proc port_skew {registers} {
@@ -207,7 +143,7 @@ proc port_skew {registers} {
     }
     set offset [expr {([dict get $corners SS] - $mean) * 1e12}]
     set worst [expr {max($worst, abs($offset))}]
-    if {$offset > 40.0} {
+    if {$offset > $::late_port_limit} {
       lappend late $inst
     }
   }
@@ -215,14 +151,16 @@ proc port_skew {registers} {
 }
 
 # Bring late port registers forward
-# Sign-off allows a port register's clock 47 ps from the mean at each corner. A gated branch whose gate hangs
-# on a heavily loaded leaf came 56 ps late at SS. For each port register more than 40 ps late, the gate above
-# it and the buffers between them take the fastest flavour. Buffers above the gate are left alone, because
-# they also clock registers off the port paths.
+# Sign-off allows a port register's clock 5% of the period from the mean at each corner (47 ps at 941 ps). A
+# gated branch whose gate hangs on a heavily loaded leaf came 56 ps late at SS. For each port register more
+# than 40 ps late at 941 ps, the same share of the period at another (35.4 ps at 833 ps), the gate above it and
+# the buffers between them take the fastest flavour. Buffers above the gate are left alone, because they also
+# clock registers off the port paths.
+set late_port_limit [expr {40.0 * [get_property [get_clocks clk] period] / 941.0}]
 set registers [port_registers $block]
 lassign [port_skew $registers] worst late
-puts [format "eco: %d port registers, worst %.1f ps from the mean at SS, %d more than 40 ps late" \
-  [dict size $registers] $worst [llength $late]]
+puts [format "eco: %d port registers, worst %.1f ps from the mean at SS, %d more than %.1f ps late" \
+  [dict size $registers] $worst [llength $late] $late_port_limit]
 set clock_cells {}
 foreach inst $late {
   set path {}
