@@ -137,6 +137,30 @@ Synthesis keeps the 650 ps mapping: the grade's ``1_synth.v`` is byte for
 byte the base grade's, since synthesis reads neither the period nor the
 grade.
 
+The base grade after the change
+-------------------------------
+
+Adding the grade changed files that the base grade's build reads: the
+constraints now take their figures from ``constraints/grade.sdc``, and
+``flow/setup.tcl``, the makefiles and the path of the build follow
+``GRADE``. A fresh clone of commit ``aab82eb`` (``build/`` linked to an empty
+folder under ``/var/cache``) rebuilt the base grade with ``make GRADE=ajloun_hdr
+gds`` in 1 h 52 min (peak 30.9 GB). Its placement database equals the
+release 1.2 build's byte for byte, and its final DEF from the ``DESIGN`` line
+on and its netlist have release 1.2's SHA-256 sums (runs/release.rst):
+
+.. code-block:: text
+
+   60f997880d816fa586dc9da0a94c241aef0cddf925965358e58bb46e870464be  6_final.def (from DESIGN on)
+   4c70c7cba10a065f4b953e72115470ee64c535b828e3be2c584c49c2520a223d  6_final.v
+
+Later commits changed the clock stage, the ECO and ``flow/setup.tcl`` again,
+each behind a setting that is off for the base grade (useful skew) or that
+gives the base grade's former figure (the tree's flavour, and the ECO's late
+port-register threshold of 40 ps at 941 ps), and moved the port-register
+search of the ECO into ``flow/ports.tcl`` unchanged. A base rebuild at those
+commits is noted under *Status* below.
+
 Checks of the grade before layout
 ---------------------------------
 
