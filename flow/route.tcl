@@ -92,17 +92,18 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # The incremental route after repair can move the wide gated trees' clock nets. On one run it took FF hold
 # from +3.0 to -22.3 ps on scan paths inside u_exposure_merge, whose launch and capture leaves hang 100 um
 # apart on one clock net. Repair is repeated on each new route until it holds, for at most three rounds.
+# Setup holds at the grade's floor (route_setup_floor in setup.tcl, 0 for the base grade).
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   puts [format "route: round %d setup %.1f ps, hold %.1f ps" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} {
+  if {$setup >= $route_setup_floor && $hold >= 0} {
     break
   }
   global_route -start_incremental
   set before [masters $block]
-  if {$setup < 0} {
+  if {$setup < $route_setup_floor} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
   repair_hold $hold_margin
