@@ -92,7 +92,10 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # The incremental route after repair can move the wide gated trees' clock nets. On one run it took FF hold
 # from +3.0 to -22.3 ps on scan paths inside u_exposure_merge, whose launch and capture leaves hang 100 um
 # apart on one clock net. Repair is repeated on each new route until it holds, for at most three rounds.
-# Setup holds at the grade's floor (route_setup_floor in setup.tcl, 0 for the base grade).
+# Setup holds at the grade's floor: 0 ps for the base grade. At 833 ps a first round of the 1200 MHz grade
+# ended at +2.7 ps and stopped there, short of the 30 ps that repair aims at (runs/grade_1200.rst), so that
+# grade asks for 15 ps. The floor is set here rather than in setup.tcl, whose content every stage hashes.
+set route_setup_floor [dict get {ajloun_hdr 0 ajloun_hdr_1200 15} $grade_name]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   set setup [sta::worst_slack -max]

@@ -18,19 +18,15 @@ set signoff_dir $root_dir/build/signoff/$grade_name
 # from them have room (flow/clock.tcl). clock_flavor: the threshold flavour of the clock tree's buffers. The
 # base grade is built without useful skew. An SLVT tree for the 1200 MHz grade shortened the insertion by
 # 44 ps but ended global route 20 ps worse than LVT (attempt 3 in runs/grade_1200.rst), so both grades keep
-# LVT tree buffers. route_setup_floor: global route repairs again on each new route until setup at SS reaches
-# this many ps (and hold 0), for at most three rounds. The base grade stops at 0; at 833 ps a first round that
-# ended at +2.7 ps stopped there, short of the 30 ps that repair aims at (runs/grade_1200.rst), so the grade
-# asks for 15 ps.
+# LVT tree buffers.
 set grade_flow {
-  ajloun_hdr      {useful_skew 0 clock_flavor LVT route_setup_floor 0}
-  ajloun_hdr_1200 {useful_skew 1 clock_flavor LVT route_setup_floor 15}
+  ajloun_hdr      {useful_skew 0 clock_flavor LVT}
+  ajloun_hdr_1200 {useful_skew 1 clock_flavor LVT}
 }
 if {![dict exists $grade_flow $grade_name]} {
   error "setup: unknown grade $grade_name"
 }
 set useful_skew [dict get $grade_flow $grade_name useful_skew]
-set route_setup_floor [dict get $grade_flow $grade_name route_setup_floor]
 set thread_count 4
 
 # Platform
