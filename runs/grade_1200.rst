@@ -312,6 +312,37 @@ Choice
 Attempt 2 is the grade's flow: useful skew on the gated branches, the LVT
 tree, and the base grade's repair. It passes the gate at global route with
 +21.0 ps of setup and +9.0 ps of hold, and needs 1,728 fewer SLVT cells and
-about 2.5% less power than attempt 1, which ends at +29.0 ps. The grade's
-build in the checkout (``make GRADE=ajloun_hdr_1200``, flow of ``a14b4f2``)
-runs the same scripts with the same settings from placement on.
+about 2.5% less power than attempt 1, which ends at +29.0 ps.
+
+Two guards were added before the grade was built in the checkout. Useful
+skew now leaves out any branch that clocks a register on a port path (16
+branches), because the port budgets count from the mean register clock and
+sign-off holds those registers within 5% of the period of it; none of the 42
+branches that attempt 2 delayed was among them, and the checkout's tree
+delayed the same 42. Its tree database still differs from attempt 2's in a
+few bytes, and at global route its first repair round ended at +2.7 ps of
+setup and +8.9 ps of hold. The stage stops once both are at least 0, so it
+stopped there, short of the 30 ps that repair aims at: the same rule had let
+attempt 2, whose first round ended at -1.3 ps, take a second round. The
+route stage now repairs the grade again until setup reaches 15 ps (the base
+grade keeps 0).
+
+The grade's build in the checkout (``make GRADE=ajloun_hdr_1200``, flow of
+``712ebd8``), from the same placement:
+
+==============================  ====================
+Checkout build                  Figure
+==============================  ====================
+SS setup after tree repair      -11.4 ps
+FF hold after tree repair       -4.9 ps
+Global route, round 1           +2.7 ps setup, +8.9 ps hold
+Global route, round 2           +21.0 ps setup, +9.0 ps hold
+Worst path, global route        ``wgt_tdata[1]`` to ``u_weight_loader``
+                                ``data_q[1]``
+Overflow                        none
+Cells (without taps)            76,672
+SLVT, share of cells            3,921, 5.1%
+Hold cells (HB)                 4,708
+==============================  ====================
+
+Detailed routing started from this database.
