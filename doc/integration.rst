@@ -131,6 +131,55 @@ the total is an estimate. The static IR drop inside the block is 0.87% on
 VDD and 0.82% on VSS, fed at its M9 pins. The drop of the chip's own grid adds to that of the macro, so
 the chip's budget must leave room for both.
 
+Speed grade 1200
+----------------
+
+The 1200 MHz grade, ``ajloun_hdr_1200``, is the same macro with ``clk`` at
+833 ps (the grade table is in :doc:`specification`). It has the same cell
+name, outline, pins and supply pins, so a parent can place either grade in
+the same spot with the same abstract. To use it, a parent changes:
+
+* the period of ``clk`` to 833 ps, and the bound on the crossings of its own
+  logic into the block, if it sets one, to 833 ps;
+* the stream budgets: 336 ps for ``raw_*``, 372 ps for ``hdr_*`` and 416 ps
+  for ``wgt_*``, counted as above; the register port and scan keep theirs;
+* the timing views, to ``views/1200/ajloun_hdr_SS.lib`` and
+  ``ajloun_hdr_FF.lib``, whose clock-tree arcs and pin arcs are the grade's
+  own layout's (its tree is balanced differently, see below);
+* its power budget: the grade's ceiling is 66 mW on the sustained workload at
+  SS, against 53.8 mW for the base grade.
+
+The SRAMs' power in either grade is the specification's fixed figure (1.5 mW
+for each 256x64 and 3 mW for each 64x256 macro, at either clock) with their
+typical-only Liberty power, so the SRAM share of the power is an estimate in
+both grades. Switching power scales with the clock; leakage does not, and the
+fixed SRAM figure does not.
+
+The grade's tree delays 42 gated branches on purpose (useful skew, run
+record *Speed grade 1200*), so its registers' clock arrivals spread wider
+than the base grade's. Registers on port paths are left out of that, and
+sign-off holds them within 5% of the period of the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - View
+     - Base grade
+     - Grade 1200
+   * - Abstract
+     - ``views/ajloun_hdr.lef``
+     - ``views/1200/ajloun_hdr.lef``, equal in size, pins and supply pins
+   * - Timing at SS
+     - ``views/ajloun_hdr_SS.lib``
+     - ``views/1200/ajloun_hdr_SS.lib``
+   * - Timing at FF
+     - ``views/ajloun_hdr_FF.lib``
+     - ``views/1200/ajloun_hdr_FF.lib``
+   * - Build
+     - ``make views``
+     - ``make GRADE=ajloun_hdr_1200 views``
+
 What was signed off
 -------------------
 

@@ -236,24 +236,21 @@ Before repair, the total negative slack at the tree fell from -7,473 ps to
 -1,086 ps at the same worst path (-58.2 ps, a path through a hold cell that
 both attempts share).
 
-=============================  ====================  ====================
-At the tree, then global route  Attempt 1             Attempt 2
-=============================  ====================  ====================
-SS setup before tree repair    -58.2 ps (-7,473)     -58.2 ps (-1,086)
-SS setup after tree repair     -12.9 ps              -11.4 ps
-FF hold after tree repair      -3.7 ps               -4.9 ps
-clk at SS, registers           324-424 ps, mean      323-436 ps, mean
-                               354.7                 361.0
-SS setup, global route         +29.0 ps              +21.0 ps
-FF hold, global route          +9.0 ps               +9.0 ps
-Worst path, global route       requantizer pipe 3    ``wgt_tdata[1]`` to
-                               value to product      ``u_weight_loader``
-                               sum                   ``data_q[1]``
-Cells (without taps)           76,408                76,774
-SLVT, share of cells           5,659, 7.4%           3,931, 5.1%
-Hold cells (HB)                4,515                 4,808
-Power, SS, activity 0.1        122 mW                119 mW
-=============================  ====================  ====================
+==============================  ========================================  =========================================
+At the tree, then global route  Attempt 1                                 Attempt 2
+==============================  ========================================  =========================================
+SS setup before tree repair     -58.2 ps (tns -7,473)                     -58.2 ps (tns -1,086)
+SS setup after tree repair      -12.9 ps                                  -11.4 ps
+FF hold after tree repair       -3.7 ps                                   -4.9 ps
+clk at SS, registers            324 to 424 ps, mean 354.7                 323 to 436 ps, mean 361.0
+SS setup, global route          +29.0 ps                                  +21.0 ps
+FF hold, global route           +9.0 ps                                   +9.0 ps
+Worst path, global route        requantizer pipe 3, value to product sum  wgt_tdata[1] to u_weight_loader.data_q[1]
+Cells (without taps)            76,408                                    76,774
+SLVT, share of cells            5,659, 7.4%                               3,931, 5.1%
+Hold cells (HB)                 4,515                                     4,808
+Power, SS, activity 0.1         122 mW                                    119 mW
+==============================  ========================================  =========================================
 
 Both attempts pass the gate for detailed routing: no overflow and setup at
 global route above zero, within the 30 ps margin that the stage repairs to.
