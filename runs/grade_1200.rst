@@ -158,8 +158,17 @@ Later commits changed the clock stage, the ECO and ``flow/setup.tcl`` again,
 each behind a setting that is off for the base grade (useful skew) or that
 gives the base grade's former figure (the tree's flavour, and the ECO's late
 port-register threshold of 40 ps at 941 ps), and moved the port-register
-search of the ECO into ``flow/ports.tcl`` unchanged. A base rebuild at those
-commits is noted under *Status* below.
+search of the ECO into ``flow/ports.tcl`` unchanged. A second fresh clone, of
+commit ``040db1a``, which holds all of these, rebuilt the base grade through
+global route; its ``5_1_grt.odb`` equals the first clone's byte for byte.
+Detailed routing reads only that database and files that did not change, so
+the first clone's routed database was copied in and the clone ran the ECO and
+the final stage (``make -o build/ajloun_hdr/5_route.odb GRADE=ajloun_hdr
+gds``). The ECO ended at +26.0 ps of setup at SS and +10.0 ps of hold at FF,
+as in release 1.2, and the final DEF from the ``DESIGN`` line on and the
+netlist again have the sums above. The route stage's setup floor came after
+``040db1a``; for the base grade it is 0, which is the former rule, and it was
+not run again.
 
 Checks of the grade before layout
 ---------------------------------
