@@ -181,14 +181,16 @@ hold at FF ([runs/release.rst](runs/release.rst)).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation, synthesis through placement, the floorplan and scan check, the scan shift simulation and the early sign-off run |
+| `make ci` | the test command, about 17 min: for the base grade model tests, `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation, synthesis through placement, the floorplan and scan check, the scan shift simulation and the early sign-off run; beside it, for the 1200 MHz grade, its bench at 833 ps, synthesis and the floorplan with scan, the early sign-off run on that floorplan and the floorplan and scan check against the base grade's floorplan |
+| `make GRADE=ajloun_hdr_1200 TARGET` | any target below for the 1200 MHz grade, into `build/ajloun_hdr_1200/` (its views into `views/1200/`); without `GRADE` a target builds the base grade, `ajloun_hdr` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/ajloun_hdr/` |
 | `make clock route detail-route eco final` | clock tree, global and detailed routing, the ECO stage, fill and GDS (`ECO=none` hands the route on unrepaired) |
 | `make views` | hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC), each read back in the tool that takes it |
 | `make release-views` | copies the LEF and both Liberty views of the build into `views/`, where sign-off's `rebuilt` check holds them to the layout |
-| `make signoff` | everything from a clean checkout to GDS and views, then the full `signoff` run with the release bars and `make checks` (about 2 h 15 min, outside CI) |
-| `make checks` | the project's own checks: four-state reset simulation, scan shift simulation, targets that `signoff` does not measure, and the chains traced on the clock-tree database |
-| `make path-classes` | sorts the worst setup and hold paths of the final layout by class |
+| `make signoff` | both grades in series, base first: everything from a clean checkout to GDS and views, then the full `signoff` run and `make checks`; the base grade with the release bars, the 1200 MHz grade with its own flag (`GRADE_RELEASE` in the Makefile) (about 2 h each, outside CI) |
+| `make signoff-grade` | the same for one grade, `GRADE` |
+| `make checks` | the project's own checks: four-state reset simulation, scan shift simulation, targets that `signoff` does not measure, and the chains traced on the clock-tree database; for the 1200 MHz grade also `lef-match`, its abstract against the base grade's released one |
+| `make path-classes` | sorts the worst setup and hold paths of the final layout by class, and traces the clock of the worst setup paths to the cell where launch and capture part; `PATH_PARASITICS=placement` or `global_route` times an unrouted database on estimated parasitics |
 | `make cases` | rewrites the test vectors in `tests/cases/` from the reference model |
 
 `build/` holds every generated file and is never committed. A stage reruns
