@@ -351,4 +351,108 @@ SLVT, share of cells            3,921, 5.1%
 Hold cells (HB)                 4,708
 ==============================  ====================
 
-Detailed routing started from this database.
+Detailed routing started from this database, after the base grade's
+detailed route on the machine had ended.
+
+Routed grade
+------------
+
+``make GRADE=ajloun_hdr_1200 gds`` then routed in detail (12 threads, 1 h
+14 min, peak 31.2 GB, 0 markers), ran the ECO and the final stage: 1 h 34 min
+from global route to GDS, with a peak of 32.0 GB for the whole make. The
+ECO's own timing, on the flow's extraction:
+
+=================================  ====================  ====================
+ECO, flow's extraction             Before                After
+=================================  ====================  ====================
+SS setup                           +11.2 ps              +22.0 ps
+SS hold                            -6.5 ps               +8.2 ps
+FF hold                            -43.4 ps (tns -81.4)  -31.0 ps (tns -50.8)
+=================================  ====================  ====================
+
+The ECO swapped 816 cells to a slower flavour for hold, 2 to a faster one
+for setup, 8 drivers for slew (worst pin 308.7 ps, over the 288 ps that the
+project aims at) and the seven SRAM clock buffers, and returned 2,075 SLVT
+cells to LVT. It found one port register 58.8 ps after the mean register
+clock at SS, whose gate and buffers were already at the fastest flavour.
+
+Hold at FF still fails on two endpoints, both fed by one flop:
+
+.. code-block:: text
+
+   worst register to register: u_exposure_merge.g_pending[46].entry_a_q[6]$_DFF_P_/QN to u_exposure_merge.active_a[374]$_DFF_P_/D,
+     slack -31.0 ps, launch clock 174.3 ps, capture clock 282.4 ps, data 82.5 ps
+   worst scan input: u_exposure_merge.g_pending[46].entry_a_q[6]$_DFF_P_/QN to u_exposure_merge.active_a[345]$_DFF_P_/SI,
+     slack -19.8 ps, launch clock 174.3 ps, capture clock 261.4 ps, data 69.3 ps
+
+The capture clock arrives 87 to 108 ps after the launch clock at FF. The
+capturing registers hang below ``u_exposure_merge.u_active_gate_a`` and four
+levels of ``BUFx12`` (the gate and its buffers already SLVT), the launching
+flop below ``g_pending[46].u_gate_a`` and two levels. Useful skew did not
+delay either branch. The cells of the path are already at their slowest
+flavour, so the ECO,
+which only swaps flavours and routes nothing, cannot mend it. A hold cell
+ahead of each of the two pins, with the two nets routed again, is the
+repair; it was not made in this run. The figures above are the flow's; the
+sign-off run's are below.
+
+Sign-off of the grade
+---------------------
+
+``signoff run signoff/ajloun_hdr_1200.toml --record`` on this layout, in the
+checkout at commit ``ab6f13b`` with ``views/1200/`` from ``make
+GRADE=ajloun_hdr_1200 release-views``, took 20.5 min at ``-j 10`` (peak
+10.9 GB) and ended SIGNOFF FAIL with 27 checks passed and two failed, in
+both modes at SS, TT and FF:
+
+- ``slack``: hold at FF -30.985 ps in ``func`` and in ``shift``, 2 of 28,122
+  endpoints, 50.8 ps in all; the two endpoints above. Setup at SS +22.046 ps.
+- ``clocks``: port-register skew of ``clk`` 58.764 ps at SS (56.1 ps at TT,
+  55.8 ps at FF) against 41.65 ps, on ``u_exposure_merge.active_a[70]``, one
+  of 234 port registers, on the same late branch below
+  ``u_active_gate_a``. Why that branch ends later than the mean by more in
+  this grade than in the base was not traced.
+
+Both stand as rows of ``ajloun_hdr_1200`` in ``signoff/pending``; the base
+grade has none. With those rows, ``signoff run --only lock,slack,clocks``
+(own output folder) printed the two checks as open. The grade is therefore
+not signed off, and its views in ``views/1200/`` are built from this layout
+and marked as such in the README. Every other check passed, among them
+``rebuilt`` (the grade's views), ``lvs``, ``drc`` (sampled windows, as
+``signoff`` draws them), ``equiv``, ``gatesim``, ``crossings``, ``ir``,
+``electrical`` and the goals. The record wrote 15 figures of the grade to
+``runs/signoff.csv``.
+
+====================================  =======================  ======================
+Figure                                Base grade, release 1.2  Grade 1200, this run
+====================================  =======================  ======================
+Throughput (bench, workload)          265.7 Mpixel/s           300.1 Mpixel/s
+Setup at SS                           +25.97 ps                +22.05 ps
+Hold at FF                            +9.98 ps                 -30.99 ps, 2 endpoints
+Power on the workload at SS           53.756 mW                58.633 mW (limit 66)
+Cells (``make targets``)              75,104                   76,672
+SLVT share                            1.3%                     2.4% (1,851 cells)
+Hold cells (HB)                       4,069                    4,708
+Mean ``clk`` insertion, SS / FF       335.2 / 203.4 ps         340.0 / 206.3 ps
+``clk`` skew, all registers, SS / FF  81.7 / 68.4 ps           110.6 / 89.4 ps
+Port-register skew, SS                22.66 ps (limit 47.05)   58.76 ps (limit 41.65)
+Clock-pin slew at TT                  51.6 ps                  50.7 ps
+Static IR drop, VDD / VSS             0.87% / 0.82%            0.93% / 0.94%
+Wire length                           581 mm                   585 mm
+====================================  =======================  ======================
+
+The power figure is the sign-off run's, on the workload at SS, with the SRAMs
+at the specification's fixed figure and their typical views (37.3 mW of
+the 58.6 mW), so it is an estimate; it lies 0.1 mW under the 58.7 mW that
+scaling only the switching power predicted. The cell, SLVT, hold-cell,
+insertion and skew figures come from ``make GRADE=ajloun_hdr_1200 checks``
+on the same layout, which passed (four-state reset, scan shift through all
+16 chains, targets, the chains on the tree database and ``lef-match``).
+
+``make GRADE=ajloun_hdr_1200 path-classes`` on the same layout and the
+sign-off parasitics: the 50 worst setup paths keep 22.0 to 40.0 ps (45
+register to register, 3 clock-gate enables, 2 port paths), and their
+capture clock still comes 34.8 ps before the launch on average; the 50 worst
+hold paths run from -31.0 to +11.2 ps (33 scan inputs, 17 register to
+register). The SRAM paths keep 184.8 ps of setup and 23.9 ps of hold at FF
+(an estimate on typical-only views).

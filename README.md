@@ -17,6 +17,31 @@ and [doc/integration.rst](doc/integration.rst) says how to connect, time and
 power the macro. The views that a parent design builds against are in
 [views/](views/README.rst).
 
+## Speed grades
+
+The block comes in two speed grades, each a sign-off level of its own, with
+the same RTL (`faed8b6`), outline, pins, supply pins and SRAM placement
+([doc/specification.rst](doc/specification.rst), *Speed grades*). Build
+either with make: without `GRADE` a target builds the base grade; `make
+GRADE=ajloun_hdr_1200 TARGET` builds the 1200 MHz grade into
+`build/ajloun_hdr_1200/`, with its views in `views/1200/`.
+
+| Grade | Level | `clk` | Throughput | Setup at SS | Hold at FF | Power (workload, SS) | Status |
+|---|---|---|---|---|---|---|---|
+| base | `ajloun_hdr` | 941 ps | 265.7 Mpixel/s | +25.97 ps | +9.98 ps | 53.756 mW | signed off, release 1.2 |
+| 1200 MHz | `ajloun_hdr_1200` | 833 ps | 300.1 Mpixel/s | +22.05 ps | **-30.99 ps on 2 endpoints** | 58.633 mW (limit 66) | **not signed off**: 27 checks pass, hold at FF and one port register's skew (58.8 ps against 41.65) stand open in `signoff/pending` |
+
+The grade's figures come from the whole `signoff run --record` of its layout
+in the project checkout at commit `ab6f13b`, flow of `712ebd8`
+([runs/grade_1200.rst](runs/grade_1200.rst), *Sign-off of the grade*). Its
+views in `views/1200/` are built from that layout, which is **not signed
+off**. Its abstract equals the base grade's in size, pins and supply pins
+(`make GRADE=ajloun_hdr_1200 lef-match`). The grade closes setup with useful
+skew on 42 gated branches at the clock stage and the base grade's repair;
+the study, the three attempts and the open items are in
+[runs/grade_1200.rst](runs/grade_1200.rst). Release 1.3, which makes both
+grades from a fresh clone in series, has not been run.
+
 ## Releases
 
 | Release | Commit | Layout built by | Run that built it |
@@ -106,6 +131,24 @@ The margin work is recorded in [runs/margin.rst](runs/margin.rst), and the
 paths that limit each release in [runs/path_classes.rst](runs/path_classes.rst).
 
 ## Status
+
+**Grade 1200** (`ajloun_hdr_1200`, 833 ps) is built and routed but **not
+signed off**. Its whole sign-off run passed 27 checks (bench 16 of 16 at
+300.1 Mpixel/s, setup +22.05 ps at SS, power 58.633 mW, LVS, DRC on sampled
+windows, `rebuilt` with its views) and failed two, which stand as rows of
+`ajloun_hdr_1200` in `signoff/pending`: hold at FF -30.99 ps on two endpoints
+inside `u_exposure_merge`, whose capture clock below `u_active_gate_a`
+arrives 87 to 108 ps after the launch clock, and the skew of one port
+register on the same branch, 58.76 ps at SS against 41.65 ps. The ECO swaps
+flavours only, and those cells are already at their limit; hold cells ahead
+of the two pins with their nets routed again, and a faster branch below
+`u_active_gate_a`, are the next steps. The project's own aim of keeping data
+pins 10% under the slew limit is missed too (a pin at 308.7 ps against
+288 ps, by the flow's extraction). `make GRADE=ajloun_hdr_1200 checks`
+passed. The base grade, rebuilt twice from fresh clones after the grade was
+added (commits `aab82eb` and `040db1a`), gives release 1.2's final DEF and
+netlist byte for byte ([runs/grade_1200.rst](runs/grade_1200.rst)). Release
+1.3 (both grades from a fresh clone, tag `v1.3`) was not made.
 
 **Release 1.2** has the layout of release 1.1 and a new testbench. The whole
 `signoff run --record` of commit `b086f9e` in the project checkout, on the
