@@ -45,7 +45,7 @@ clear one edge late.
 
 The scan bench shifts both clocks in phase at 100 MHz with ``scan_en`` at 1.
 The kit ships RVT models only, so the script makes run-time LVT and SLVT copies
-under ``build/checks/scan_shift/cells``. In those copies every flop and latch
+under ``build/checks/GRADE/scan_shift/cells``. In those copies every flop and latch
 output has 20 ps of delay, because with zero delays a clock behind buffers and
 clock gates reaches a flop after the data it should capture. The burst is
 framed by zeros, which leaves the chains static between its bits and keeps a

@@ -27,7 +27,8 @@ that its input delay refers to, so its data delay contains the budget.
 
 You run it with ``make path-classes``. By default it reads
 ``build/ajloun_hdr/6_final.odb`` with the parasitics of the sign-off run
-(``build/signoff/full/parasitics/SS.spef`` into SS and ``FF.spef`` into FF).
+(``build/signoff/GRADE/parasitics/SS.spef`` into SS and ``FF.spef`` into FF;
+the release runs recorded here wrote them under ``build/signoff/full``).
 ``PATH_DB`` and ``PATH_SPEF`` name another database and its SPEF, which then
 serves both corners unless ``PATH_SPEF_FF`` names a second one for FF. The script fails on a missing database, SPEF or Liberty
 file, a SPEF older than its database, a driver without parasitics and an
