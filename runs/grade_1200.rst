@@ -415,7 +415,17 @@ both modes at SS, TT and FF:
 
 Both stand as rows of ``ajloun_hdr_1200`` in ``signoff/pending``; the base
 grade has none. With those rows, ``signoff run --only lock,slack,clocks``
-(own output folder) printed the two checks as open. The grade is therefore
+(own output folder) printed the two checks as open:
+
+.. code-block:: text
+
+   OPEN  slack        40 of 42 items passed, 186 s
+   OPEN  clocks       13 of 16 items passed, 460 s
+   SIGNOFF PARTIAL ajloun_hdr_1200 (not signed off): 1 passed; open: slack, clocks; not run: ...
+
+That run read an earlier wording of the rows, which put the late branch
+down to useful skew; the branch below ``u_active_gate_a`` was not delayed,
+and the rows were corrected after it. The grade is therefore
 not signed off, and its views in ``views/1200/`` are built from this layout
 and marked as such in the README. Every other check passed, among them
 ``rebuilt`` (the grade's views), ``lvs``, ``drc`` (sampled windows, as
