@@ -400,8 +400,9 @@ Sign-off of the grade
 ---------------------
 
 ``signoff run signoff/ajloun_hdr_1200.toml --record`` on this layout, in the
-checkout at commit ``ab6f13b`` with ``views/1200/`` from ``make
-GRADE=ajloun_hdr_1200 release-views``, took 20.5 min at ``-j 10`` (peak
+checkout at commit ``908eada`` (layout by the flow of ``712ebd8``), with
+``views/1200/`` from ``make GRADE=ajloun_hdr_1200 release-views``, committed
+after the run in ``7ebdb3e``, took 20.5 min at ``-j 10`` (peak
 10.9 GB) and ended SIGNOFF FAIL with 27 checks passed and two failed, in
 both modes at SS, TT and FF:
 

@@ -32,7 +32,7 @@ GRADE=ajloun_hdr_1200 TARGET` builds the 1200 MHz grade into
 | 1200 MHz | `ajloun_hdr_1200` | 833 ps | 300.1 Mpixel/s | +22.05 ps | **-30.99 ps on 2 endpoints** | 58.633 mW (limit 66) | **not signed off**: 27 checks pass, hold at FF and one port register's skew (58.8 ps against 41.65) stand open in `signoff/pending` |
 
 The grade's figures come from the whole `signoff run --record` of its layout
-in the project checkout at commit `ab6f13b`, flow of `712ebd8`
+in the project checkout at commit `908eada` (layout by the flow of `712ebd8`; its views committed in `7ebdb3e`)
 ([runs/grade_1200.rst](runs/grade_1200.rst), *Sign-off of the grade*). Its
 views in `views/1200/` are built from that layout, which is **not signed
 off**. Its abstract equals the base grade's in size, pins and supply pins
