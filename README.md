@@ -224,7 +224,7 @@ hold at FF ([runs/release.rst](runs/release.rst)).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, about 17 min: for the base grade model tests, `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation, synthesis through placement, the floorplan and scan check, the scan shift simulation and the early sign-off run; beside it, for the 1200 MHz grade, its bench at 833 ps, synthesis and the floorplan with scan, the early sign-off run on that floorplan and the floorplan and scan check against the base grade's floorplan |
+| `make ci` | the test command, 17 to 20 min: for the base grade model tests, `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation, synthesis through placement, the floorplan and scan check, the scan shift simulation and the early sign-off run; beside it, for the 1200 MHz grade, its bench at 833 ps, synthesis and the floorplan with scan, the early sign-off run on that floorplan and the floorplan and scan check against the base grade's floorplan |
 | `make GRADE=ajloun_hdr_1200 TARGET` | any target below for the 1200 MHz grade, into `build/ajloun_hdr_1200/` (its views into `views/1200/`); without `GRADE` a target builds the base grade, `ajloun_hdr` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/ajloun_hdr/` |
 | `make clock route detail-route eco final` | clock tree, global and detailed routing, the ECO stage, fill and GDS (`ECO=none` hands the route on unrepaired) |
