@@ -39,7 +39,8 @@ off**. Its abstract equals the base grade's in size, pins and supply pins
 (`make GRADE=ajloun_hdr_1200 lef-match`). The grade closes setup with useful
 skew on 42 gated branches at the clock stage and the base grade's repair;
 the study, the three attempts and the open items are in
-[runs/grade_1200.rst](runs/grade_1200.rst). Release 1.3, which makes both
+[runs/grade_1200.rst](runs/grade_1200.rst), and its routed layout in
+[runs/layout_1200.png](runs/layout_1200.png). Release 1.3, which makes both
 grades from a fresh clone in series, has not been run.
 
 ## Releases
