@@ -58,8 +58,8 @@ Clocks and resets
 
 ``clk`` (941 ps) and ``cfg_clk`` (4 ns) are asynchronous to each other. You
 can drive ``rst_n`` and ``cfg_rst_n`` from any source, because each is
-synchronized inside the block. Each reset acts on its own domain alone, so
-the register port stays usable while the core is held in reset.
+synchronized inside the block. An access made while the core is held in
+reset is acknowledged after the core reset ends.
 
 The parent balances its own registers against the mean insertion delay of
 the block's flip-flops:
@@ -83,6 +83,28 @@ hold and clock-to-output arc is measured from the clock pin of the macro,
 with the tree inside it. Skew among the block's registers and the lead of
 its clock gates and SRAMs are given in the clocking section of
 :doc:`specification`.
+
+Stripes and frame rate
+----------------------
+
+Each stripe of the sensor row is a frame to the block, ``W`` quads wide
+(``FRAME_WIDTH``) and ``H`` quad rows high. With the input never starved and
+the output never blocked, a stripe takes at most (W x H + 2W + 12) slots of
+16 ``clk`` cycles, because the block leaves up to 2W + 12 slots between the
+last quad of one stripe and the first quad of the next. A 4K frame
+(3,840 x 2,160 pixels, H = 1,080) in eight stripes with four pixels of
+overlap takes:
+
+============  ====  ============  ==============  ==============
+Stripe        W     Row covered   Frame, 941 ps   Frame, 833 ps
+============  ====  ============  ==============  ==============
+484 pixels    242   3,844 pixels  31.54 ms        27.92 ms
+510 pixels    255   4,052 pixels  33.23 ms        29.42 ms
+512 pixels    256   4,068 pixels  33.36 ms        29.54 ms
+============  ====  ============  ==============  ==============
+
+At 30 frames/s a frame has 33.33 ms, so the base grade needs stripes of at
+most 510 pixels. Stripes of 512 pixels meet 4K30 only in grade 1200.
 
 Port timing
 -----------

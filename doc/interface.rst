@@ -57,8 +57,9 @@ that puts the domain into reset. In functional mode ``scan_en`` must be 0.
 Raw input
 ---------
 
-The block takes at most one quad per slot of 16 cycles. ``raw_tready`` may
-rise and fall at any time, and the source may hold ``raw_tvalid`` low for any
+While a frame runs, the block takes at most one quad per slot of 16 cycles.
+Quads that it discards while no frame is active can be taken faster.
+``raw_tready`` may rise and fall at any time, and the source may hold ``raw_tvalid`` low for any
 time. A frame starts with a quad that has ``raw_tuser`` set, at a frame start
 (below). After that the block counts ``W x H`` quads by the active
 ``FRAME_WIDTH`` and ``FRAME_HEIGHT`` and expects ``raw_tlast`` on every quad
@@ -70,6 +71,8 @@ framing error never changes how many quads a frame takes.
 A quad that arrives after the last quad of a frame is held until the frame
 has drained and ``FRAME_ACTIVE`` is 0. While no frame is active, a quad
 without ``raw_tuser`` is accepted and discarded, and sets ``RAW_DISCARD``.
+Such a quad is taken at most three ``clk`` cycles after it is offered at an
+idle port, and discards follow at most one every four cycles.
 This holds before any weights are loaded, and lets the stream realign after a
 core reset in the middle of a frame. A
 quad with ``raw_tuser`` is left at the port (``raw_tready`` low) and taken
@@ -91,8 +94,11 @@ order and before it takes that quad:
    frame. Otherwise it waits, and repeats steps 1 to 3 until a set has been
    swapped in.
 
-Updates written while the block is idle, for example in vertical blanking,
-therefore apply to the next frame. A frame never runs on a bank that does not
+The block takes the ``raw_tuser`` quad at most eight ``clk`` cycles after
+the last of these conditions is met: the previous frame has drained,
+``CONTROL.ENABLE`` is 1, the quad is offered, and a complete set is pending
+or active. Updates written while the block is idle, for example in vertical
+blanking, therefore apply to the next frame. A frame never runs on a bank that does not
 hold a complete set, so a second set that starts overwriting the only
 complete set holds the next frame until it is complete. ``FRAME_ACTIVE`` is
 set from the frame start until the frame's last quad has left the merge.
@@ -124,8 +130,9 @@ except during reset and during the one cycle of a bank swap.
   is marked as holding it, the pending flag is set and ``SET_LOADED`` is
   raised.
 * A set whose ``wgt_tlast`` comes before or after beat 256 is discarded:
-  ``SET_LENGTH_ERROR`` is raised, and the bank stays marked as not holding a
-  complete set. Beats after the 256th are not written.
+  ``SET_LENGTH_ERROR`` is raised with the beat that carries ``wgt_tlast``,
+  and the bank stays marked as not holding a complete set. Beats after the
+  256th are not written.
 * A new set overwrites a pending one that has not been swapped in.
 * While a frame runs, sets load freely into the inactive bank.
 
@@ -137,8 +144,9 @@ An access is a four-phase handshake. The master drives ``reg_write``,
 until ``reg_ack`` is 1. ``reg_rdata`` and ``reg_err`` are valid while
 ``reg_ack`` is 1. The master then lowers ``reg_req``, and the block lowers
 ``reg_ack``. The master must not raise ``reg_req`` again until ``reg_ack`` is
-low. An access takes about four cycles of ``cfg_clk`` and six of ``clk`` in
-each direction.
+low. With the core out of reset and both clocks at their specified periods,
+``reg_ack`` rises at most six ``cfg_clk`` cycles after ``reg_req`` rises, and
+falls at most two ``cfg_clk`` cycles after ``reg_req`` falls.
 
 An access to an address that is not listed, a write to a read-only register
 and a write of a value outside a field's range are refused: ``reg_err`` is 1,
@@ -182,7 +190,8 @@ reset values. The tables have no reset value and must be written before the
 first commit.
 
 ``reg_irq`` is 1 while any bit of ``IRQ_STATUS`` is set whose ``IRQ_ENABLE``
-bit is set. ``FRAME_DONE`` is raised when the last quad of a frame has left
+bit is set. ``reg_irq`` follows a change of ``IRQ_STATUS`` or ``IRQ_ENABLE``
+within three ``cfg_clk`` cycles. ``FRAME_DONE`` is raised when the last quad of a frame has left
 the merge.
 
 Requests that meet
@@ -196,10 +205,15 @@ Last beat of a set and a frame start        Order free. A set whose last beat is
                                             start. Either way the frame runs wholly on one complete set.
 First beat of a new set while a set is      The pending flag is cleared and the new set goes to the
 pending                                     inactive bank, so the earlier set is never swapped in.
+First beat of a new set accepted in the     Order free. Either the pending set is swapped in, or it is
+cycle of the swap decision                  withdrawn. The new set always loads whole into the bank
+                                            that the network does not read.
 Write of a pending register or table and    Order free for a write in the cycle of the copy. A write
 the copy at a frame start                   acknowledged before ``COMMIT`` is written is always copied.
 ``COMMIT`` and a frame start                ``COMMIT`` set before the frame start is applied at it. The
                                             read of ``COMMIT`` returns 0 once the copy has been made.
+``CONTROL.ENABLE`` cleared and a frame      Order free for a write in the cycle of the decision. A
+start                                       frame that has started runs to its end.
 Two writes to one register                  Never concurrent: the port serves one access at a time.
 ``IRQ_STATUS`` clear and a new event on     The event wins, and the bit stays set.
 the same bit
@@ -210,7 +224,8 @@ Resets
 ------
 
 Each reset acts on its own domain and leaves the other domain running. Both
-together are described at the end of this section.
+together are described at the end of this section. Hold ``rst_n`` or
+``cfg_rst_n`` low for at least one cycle of its domain's clock.
 
 The core reset (``rst_n``) takes the core domain into reset on the second or
 third ``clk`` edge after ``rst_n`` falls, and out of it on the fourth or fifth

@@ -356,10 +356,14 @@ Sizes and margins
   serves all lanes in a cycle, and more lanes would need more than one word
   per cycle.
 * One quad every 16 cycles at 941 ps is 66.4 Mquad/s, or
-  4 pixels / (16 x 0.941 ns) = 265.7 Mpixel/s. With four pixels of overlap
-  between neighbouring stripes, a 3840-pixel row of a 4K30 frame takes 8 whole
-  stripes of 512 pixels (4,096 pixels), so the frame needs
-  4,096 x 2,160 x 30 = 265.4 Mpixel/s.
+  4 pixels / (16 x 0.941 ns) = 265.7 Mpixel/s. A stripe is a frame to the
+  block, so each stripe of a 4K frame (1,080 quad rows) also pays the gap of
+  the last bullet and takes at most (1,080 W + 2W + 12) x 16 cycles. With
+  four pixels of overlap between neighbouring stripes, eight stripes of 484
+  pixels (W = 242) cover the 3,840-pixel row (3,844 pixels) in
+  8 x 261,856 x 16 x 0.941 ns = 31.54 ms, within the 33.33 ms of 4K30.
+  Eight stripes of up to 510 pixels (W = 255) meet 4K30. Eight of 512 pixels
+  (W = 256) take 33.36 ms, or 29.97 frames/s, and miss it.
 * The raw rows take 4 rows x 48 bits x 256 columns = 49,152 bits, which is
   exactly the three 256x64 macros.
 * The feature rows take 2 rows x 64 bits x 256 columns, which is the two
@@ -373,7 +377,7 @@ Sizes and margins
   taken.
 * The input buffer is the pin register and a two-entry queue, so
   ``raw_tready`` comes from registers alone.
-* The flush rows, the virtual columns and the drain leave about
+* The flush rows, the virtual columns and the drain leave at most
   ``(2W + 12)`` slots between the last input quad of a frame and the first of
   the next.
 
@@ -413,7 +417,9 @@ Clock-pin slew, data slew (own aims)  60 ps at TT; no data pin        the same
 ====================================  ==============================  ==============================
 
 At 16 cycles a quad, 833 ps gives 4 pixels / (16 x 0.833 ns) =
-300.1 Mpixel/s. The power ceiling of the grade scales only switching power
+300.1 Mpixel/s. A 4K frame in eight stripes then takes 27.92 ms with
+stripes of 484 pixels and 29.54 ms with stripes of 512 pixels, so the grade
+meets 4K30 with either. The power ceiling of the grade scales only switching power
 with the clock: the SRAMs' figure is the specification's fixed 1.5 mW for
 each 256x64 and 3 mW for each 64x256 macro at either clock (an estimate, since
 the SRAM views are typical only), and leakage does not follow the clock, so
