@@ -24,14 +24,16 @@ four_state     RTL listed in ``design.json``,               ``raw_tready``, ``wg
                                                             ``hdr_tvalid``.
 scan_shift     netlist written from the latest of           Each chain reproduces a 96-bit random burst from
                ``6_final``, ``5_route``, ``4_cts`` and      ``scan_in[i]`` at ``scan_out[i]`` with a polarity
-               ``3_place.odb`` (or ``SCAN_DB``),            equal to the parity of its length, and the 16
-               ``tests/scan_shift_tb.sv``                   lengths add up to the netlist's scan flops.
-targets        latest database, ``3_1_slices.odb``,         Cells within the ceiling of 100,000 (50,000
-               ``6_final.odb``, extracted again at SS and   planned), SLVT at most 35% of cells, every slice
-               FF in a session of its own                   register within one row (0.270 um in x and in y)
-                                                            of its place in ``3_1_slices.odb``. Clock gating
-                                                            share, insertion delay, register skew (free-running
-                                                            and gated apart), clock-gate and SRAM lead, and the
+               ``3_place.odb`` (or ``SCAN_DB``),            equal to the parity of its length, the 16 lengths
+               ``tests/scan_shift_tb.sv``                   add up to the netlist's scan flops, and no two
+                                                            lengths differ by more than one flop.
+targets        ``ROUTED_DB`` or else the latest database    Cells within the ceiling of 100,000 (50,000
+               and ``6_final.odb``, ``3_1_slices.odb``,     planned), SLVT at most 35% of cells, at least 95% of
+               extracted again at SS and FF in a session    flops behind a clock gate and the rest on a clock
+               of its own                                   port, every slice register within one row (0.270 um
+                                                            in x and in y) of its place in ``3_1_slices.odb``.
+                                                            Insertion delay, register skew (free-running and
+                                                            gated apart), clock-gate and SRAM lead, and the
                                                             worst slack of SRAM paths are reported.
 =============  ===========================================  ====================================================
 
@@ -179,6 +181,37 @@ floorplan      the grid of commit ``ccabec6``        ``check: rail_stacks/VDD FA
                scripts/check_floorplan.tcl``
 =============  ====================================  ===============================================================
 
+The allowance of unread inputs, the clock gating target and the chain balance
+were tightened and then run once on a bad input each, again on copies under
+``build/checks/bad``. The checks as they were passed every one of these
+copies. On the unmodified layout of the same build, ``structure`` and
+``targets`` pass (95.2% gated), and both chain checks pass on ``4_cts.odb``
+with lengths of 853 and 854.
+
+=============  ====================================  ===============================================================
+Check          Bad input and command                 Failing line
+=============  ====================================  ===============================================================
+structure      copy of ``6_final.odb`` with the      ``fail unread_input: 1 unread inputs not listed under [[allow]]
+               load of ``reg_wdata[2]`` moved to     what = "unread_input": reg_wdata[2]``. The allowance with
+               ``reg_wdata[3]``, as ``signoff run    ``reg_wdata[2*]`` and ``reg_wdata[3*]`` gave ``pass
+               signoff/ajloun_hdr.toml --only        unread_input: 0 unlisted unread inputs``.
+               structure -D
+               grade=checks/bad/unread_wdata2``
+targets        copy of ``6_final.odb`` with the      ``targets: clock_gating FAIL (12434 of 13665 flops behind 301
+               576 flops behind ``u_icg`` of         clock gates, 91.0%, limit 95%, 0 traced to no clock port)`` and
+               ``u_feature_window.u_window_gate``    ``CHECK targets FAIL: 1 of 4 targets``
+               moved to the gate's clock input net,
+               with a short wire so that the moved
+               pin stays extracted, as
+               ``ROUTED_DB=<copy> make targets``
+tree_chains    copy of ``4_cts.odb`` with the last   ``check: scan_chains FAIL (lengths 854 854 ... 854 851, spread
+               two flops of chain 15 moved to the    3, 13661 of 13661 scan flops)``, exit 1
+               tails of chains 13 and 14, as
+               ``PLACE_DB=<copy>
+               scripts/check_floorplan.tcl``
+scan_shift     the same copy, as ``SCAN_DB=<copy>    ``CHECK scan_shift FAIL: chain lengths 851 to 854 spread by
+               scripts/scan_shift_sim``              more than one flop (854 854 ... 854 851)``
+=============  ====================================  ===============================================================
 
 Not covered
 -----------

@@ -460,10 +460,9 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-set main [lrange $lengths 0 end-1]
-set spread [expr {[tcl::mathfunc::max {*}$main] - [tcl::mathfunc::min {*}$main]}]
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 result scan_chains [expr {![llength $chain_errors] && $spread <= 1 && $chained == $scan_flops}] \
-  "lengths [join $lengths { }], $chained of $scan_flops scan flops [join $chain_errors {, }]"
+  "lengths [join $lengths { }], spread $spread, $chained of $scan_flops scan flops [join $chain_errors {, }]"
 }
 
 puts "$passed passed, $failed failed, $not_judged not judged"

@@ -87,15 +87,22 @@ if {![regexp -line {^cells\s*=\s*(\d+)\s*$} $limits -> cell_ceiling]} {
 }
 
 # Latest stage of the flow
+# Count cells and clock gating on the database that ROUTED_DB names, unless DESIGN_DB names another, so that a
+# run on a named layout does not judge part of it on the build folder's own.
+if {[info exists ::env(ROUTED_DB)] && ![info exists ::env(DESIGN_DB)]} {
+  set candidates [list [database_path ROUTED_DB 6_final]]
+} else {
+  set candidates [lmap stage {6_final 5_route 4_cts 3_place} {database_path DESIGN_DB $stage}]
+}
 set design_db ""
-foreach stage {6_final 5_route 4_cts 3_place} {
-  if {[file exists [database_path DESIGN_DB $stage]]} {
-    set design_db [database_path DESIGN_DB $stage]
+foreach path $candidates {
+  if {[file exists $path]} {
+    set design_db $path
     break
   }
 }
 if {$design_db eq ""} {
-  fail "missing [database_path DESIGN_DB 3_place]"
+  fail "missing [lindex $candidates end]"
 }
 set place_db [database_path DESIGN_DB 3_place]
 if {[file exists $place_db] && [file mtime $design_db] < [file mtime $place_db]} {
@@ -198,9 +205,12 @@ foreach inst [$block getInsts] {
 set gated_pct [expr {$flops ? 100.0 * $gated / $flops : 0.0}]
 figure clock_gates $gates
 figure clock_gated_flops_pct [format %.1f $gated_pct]
-result clock_gating [expr {$flops > 0 && ![llength $unclocked]}] \
-  [format "%d of %d flops behind %d clock gates, %.1f%%, %d traced to no clock port %s" \
-     $gated $flops $gates $gated_pct [llength $unclocked] [lrange $unclocked 0 4]]
+
+# Gated share limit
+set gated_limit_pct 95
+result clock_gating [expr {$flops > 0 && ![llength $unclocked] && $gated_pct >= $gated_limit_pct}] \
+  [format "%d of %d flops behind %d clock gates, %.1f%%, limit %d%%, %d traced to no clock port %s" \
+     $gated $flops $gates $gated_pct $gated_limit_pct [llength $unclocked] [lrange $unclocked 0 4]]
 
 # Slice registers after routing
 # A register placed by the slice script is fixed in the slices database, and that place is its site.
