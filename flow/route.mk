@@ -81,22 +81,23 @@ $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_2_eco.odb FORCE
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.stamp
 	$(call route_stage,flow/final.tcl,6_final,\(final\|stream\))
 
-# Hand-off views, one session for each corner and mode
+# Hand-off views, one session for each kind, mode and corner
 VIEW_CHECKS := flow/view_check.tcl flow/view_check.py doc/interface.rst
 $(FLOW_BUILD)/views.stamp: $(FLOW_BUILD)/6_final.gds FORCE
-	$(call input_stamp,,$< $(FLOW_BUILD)/6_final.odb $(CONSTRAINTS) flow/setup.tcl flow/rc.tcl flow/views.tcl $(VIEW_CHECKS))
+	$(call input_stamp,,$< $(FLOW_BUILD)/6_final.odb $(CONSTRAINTS) flow/setup.tcl flow/rc.tcl flow/views.tcl flow/shift_liberty.tcl $(VIEW_CHECKS))
 
 # Read every view back in a fresh session of the tool that takes it
 # A failed readback deletes the FF view, which is the target, so that the next make builds and checks again
 # instead of taking the views as up to date.
 $(FLOW_BUILD)/views/ajloun_hdr_FF.lib: $(FLOW_BUILD)/views.stamp
 	@echo "flow: views"
-	@for view in func: shift: func:SS func:FF; do \
-	  mode=$${view%%:*}; corner=$${view#*:}; \
-	  BUILD_DIR=$(abspath $(FLOW_BUILD)) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(ROUTE_RUN) flow/views.tcl \
-	    > $(FLOW_BUILD)/logs/7_views_$$mode$$corner.log 2>&1 \
-	    || { tail -30 $(FLOW_BUILD)/logs/7_views_$$mode$$corner.log; exit 1; }; \
-	  grep -h '^views:' $(FLOW_BUILD)/logs/7_views_$$mode$$corner.log; \
+	@for view in constraints:func:SS constraints:func:FF constraints:shift:SS constraints:shift:FF \
+	            timing:func:SS timing:func:FF; do \
+	  kind=$${view%%:*}; rest=$${view#*:}; mode=$${rest%%:*}; corner=$${rest#*:}; \
+	  log=$(FLOW_BUILD)/logs/7_views_$$kind$$mode$$corner.log; \
+	  BUILD_DIR=$(abspath $(FLOW_BUILD)) VIEW_KIND=$$kind VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    $(ROUTE_RUN) flow/views.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	  grep -h '^views:' $$log; \
 	done
 	@echo "flow: view readback"
 	@for part in abstract netlist; do \
@@ -117,6 +118,28 @@ $(FLOW_BUILD)/views/ajloun_hdr_FF.lib: $(FLOW_BUILD)/views.stamp
 	  tail -5 $$log; echo "readback: gds FAIL, exit $$status, see $$log"; rm -f $@; exit 1; \
 	fi
 
+# Time the hand-off netlist and parasitics against each SDC view, in both modes at SS and FF
+# Each worst setup and hold slack must equal the one in the grade's sign-off report, so this runs after
+# sign-off. VIEW_REPORT names another report.json.
+VIEW_REPORT ?= $(SIGNOFF_OUT)/report.json
+.PHONY: view-timing
+
+view-timing: $(FLOW_BUILD)/views/ajloun_hdr_FF.lib
+	@echo "flow: view timing against $(VIEW_REPORT)"
+	@failed=0; \
+	for view in func:SS func:FF shift:SS shift:FF; do \
+	  mode=$${view%%:*}; corner=$${view#*:}; \
+	  log=$(FLOW_BUILD)/logs/7_readback_timing_$$mode$$corner.log; \
+	  BUILD_DIR=$(abspath $(FLOW_BUILD)) VIEW_CHECK=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    SIGNOFF_REPORT=$(abspath $(VIEW_REPORT)) $(ROUTE_RUN) flow/view_check.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h 'FAIL\|ps allowed\|passed,' $$log; \
+	  if [ $$status -ne 0 ]; then \
+	    tail -3 $$log; echo "readback: timing $$mode $$corner FAIL, exit $$status, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # Release views for the parent
 # The LEF is copied unchanged because sign-off compares it byte for byte with the build. Liberty is compared
 # figure by figure, so each Liberty copy can name its target in a header comment.
@@ -136,8 +159,9 @@ $(GRADE_VIEWS)/%.lib: $(FLOW_BUILD)/views/$(FLOW_DESIGN)_FF.lib
 # make signoff builds and signs off the base grade, then the 1200 MHz grade, in series: each detailed route
 # peaks at about 31 GB, and the machine cannot hold two. The base grade must pass before the grade starts.
 # make signoff-grade does one grade, GRADE. Sign-off runs with the grade's flag (GRADE_RELEASE: --release for
-# a signed-off grade) in the background while the checks run, so an open item fails a release run, and the
-# target fails if either fails.
+# a signed-off grade) in the background while the checks run, so an open item fails a release run. The view
+# timing readback follows, since it compares with the run's report, and the target fails if any of the three
+# fails.
 .PHONY: signoff-grade
 signoff:
 	$(MAKE) --no-print-directory GRADE=$(BASE_GRADE) signoff-grade
@@ -150,7 +174,8 @@ signoff-grade: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/ajloun_hdr_FF.lib
 	$(MAKE) --no-print-directory checks; checks_status=$$?; \
 	wait $$signoff_pid; signoff_status=$$?; \
 	tail -1 $(SIGNOFF_OUT).log; \
-	test $$signoff_status -eq 0 -a $$checks_status -eq 0
+	$(MAKE) --no-print-directory view-timing; timing_status=$$?; \
+	test $$signoff_status -eq 0 -a $$checks_status -eq 0 -a $$timing_status -eq 0
 
 # Layout pictures for the documents
 # Cells are drawn only at 0.2 um a pixel or finer, so the picture is drawn there and then scaled down.

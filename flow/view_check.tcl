@@ -285,15 +285,15 @@ if {$part eq "abstract"} {
 
   # Ports outside that rule
   # The clocks carry their insertion delay only. Each reset is timed for recovery against its own clock,
-  # without a hold arc, because the constraints cut hold at the reset ports. Scan is timed in functional
-  # mode at half the period: scan_en meets both domains, scan_in[15] heads chain 15 on cfg_clk flops, and
-  # every chain ends on a clk flop.
+  # without a hold arc, because the constraints cut hold at the reset ports. The views hold scan_en at 0,
+  # so it carries no arc. The kit's scan flops keep SI checks without a condition on SE, so the scan inputs keep
+  # theirs at half the period: scan_in[15] heads chain 15 on cfg_clk flops, and every chain ends on a clk flop.
   foreach clock {clk cfg_clk} {
     dict set expected_arcs $clock {clock_tree_min clock_tree_max}
   }
   dict set expected_arcs rst_n {"setup clk"}
   dict set expected_arcs cfg_rst_n {"setup cfg_clk"}
-  dict set expected_arcs scan_en {"setup clk" "hold clk" "setup cfg_clk" "hold cfg_clk"}
+  dict set expected_arcs scan_en {}
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set clock [expr {$chain == $scan_chain_count - 1 ? "cfg_clk" : "clk"}]
     dict set expected_arcs "scan_in\[$chain\]" [list "setup $clock" "hold $clock"]
@@ -483,8 +483,63 @@ if {$part eq "abstract"} {
   }
   result netlist/macros [expr {$macros == 7}] "$macros SRAM instances"
 
+} elseif {$part eq "timing"} {
+
+  # Read the routed netlist and parasitics in one corner's cell views
+  # Scan shift holds every clock gate open, so that mode reads the sequential views without the gates' open
+  # condition, as sign-off does.
+  set mode $::env(VIEW_MODE)
+  set corner $::env(VIEW_CORNER)
+  set report_file $::env(SIGNOFF_REPORT)
+  set sdc_file $views_dir/${design}_${mode}_$corner.sdc
+  foreach path [list $views_dir/$design.v $views_dir/$design.spef $sdc_file $report_file] {
+    require $path
+  }
+  read_step tech_lef [list read_lef $tech_lef]
+  foreach path [concat $cell_lefs $macro_lefs] {
+    read_step [file tail $path] [list read_lef $path]
+  }
+  source $platform_dir/liberty_suppressions.tcl
+  set cell_liberty $liberty($corner)
+  if {$mode eq "shift"} {
+    source $flow_dir/shift_liberty.tcl
+    set cell_liberty [shift_liberty $cell_liberty $lib_dir/shift]
+  }
+  foreach path [concat $cell_liberty $macro_liberty] {
+    require $path
+    read_step [file tail $path] [list read_liberty $path]
+  }
+  read_step netlist [list read_verilog $views_dir/$design.v]
+  read_step link [list link_design $design]
+  read_step spef [list read_spef $views_dir/$design.spef]
+  read_step sdc [list source $sdc_file]
+
+  # Take the sign-off run's worst slack of this mode and corner
+  package require json
+  set handle [open $report_file]
+  set figures [dict get [json::json2dict [read $handle]] figures]
+  close $handle
+
+  # Compare the worst setup and hold slack with sign-off's
+  # The views must time as the layout was signed off. Both read the same routed wires with the same rules, so
+  # a difference beyond rounding means the views describe other constraints.
+  set slack_tolerance 0.5
+  foreach {side word} {max setup min hold} {
+    set key ${word}_slack_${mode}_${corner}_ns
+    if {![dict exists $figures $key]} {
+      result $word/$mode/$corner 0 "no figure $key in $report_file"
+      continue
+    }
+    set signed [expr {[dict get $figures $key] * 1000.0}]
+    set timed [sta::worst_slack -$side]
+    result $word/$mode/$corner [expr {abs($timed - $signed) <= $slack_tolerance}] \
+      [format "%.2f ps from the views, %.2f ps at sign-off, %.2f ps allowed" $timed $signed $slack_tolerance]
+    report_checks -path_delay $side -format end -group_path_count 3
+  }
+  set part timing/$mode/$corner
+
 } else {
-  error "readback: VIEW_CHECK must be abstract or netlist"
+  error "readback: VIEW_CHECK must be abstract, netlist or timing"
 }
 
 puts "readback: $part $passed passed, $failed failed"

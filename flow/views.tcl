@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $thread_count
 set mode $::env(VIEW_MODE)
-set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+set corner $::env(VIEW_CORNER)
+set view $::env(VIEW_KIND)
 set views_dir $build_dir/views
 file mkdir $views_dir/sdc
 read_db $build_dir/6_final.odb
@@ -49,17 +50,22 @@ proc sort_timing_groups {text} {
 
 # Read one corner
 # A timing view is written in a session of its own corner, because with both loaded the fast view takes the
-# slow clock-to-output. The SDC views are written at SS.
-set view_corner [expr {$corner eq "" ? "SS" : $corner}]
+# slow clock-to-output. Each SDC view is written in a session of its corner too, because the port budgets
+# count from a reference register that sign-off picks at each corner on its own.
 source $platform_dir/liberty_suppressions.tcl
-foreach path [concat $liberty($view_corner) $macro_liberty] {
+set cell_liberty $liberty($corner)
+if {$mode eq "shift"} {
+  source $flow_dir/shift_liberty.tcl
+  set cell_liberty [shift_liberty $cell_liberty $lib_dir/shift]
+}
+foreach path [concat $cell_liberty $macro_liberty] {
   read_liberty $path
 }
 
 # Extract the routed parasitics
 # The database is only read here, so the extraction may share the session.
 source $flow_dir/rc.tcl
-set spef_file $views_dir/extracted_$mode$corner.spef
+set spef_file $views_dir/extracted_$view$mode$corner.spef
 extract_routed $spef_file
 read_spef $spef_file
 
@@ -70,7 +76,7 @@ foreach name {grade.sdc common.sdc func.sdc shift.sdc} {
   set source [open $root_dir/constraints/$name]
   set copy [open $views_dir/sdc/$name w]
   foreach line [split [read $source] \n] {
-    if {$corner eq "" || ![string match set_driving_cell* $line]} {
+    if {$view eq "constraints" || ![string match set_driving_cell* $line]} {
       puts $copy $line
     }
   }
@@ -78,13 +84,19 @@ foreach name {grade.sdc common.sdc func.sdc shift.sdc} {
   close $copy
 }
 set ::clock_tree_built 1
+
+# Hold scan_en at its mode's value
+# The mode files hold scan_en only where sign-off reads them, because the flow times both of its values. The
+# views hand over the signed-off constraints, so each states its mode's value ahead of the port budgets, as
+# sign-off reads it, and the timing views are modelled under it.
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
 tee -variable sdc_log -quiet "source $views_dir/sdc/$mode.sdc"
 if {[regexp -line {^\[WARNING STA-\d+\].*$} $sdc_log warning]} {
   error "views: $warning"
 }
 set_propagated_clock [all_clocks]
 
-if {$corner ne ""} {
+if {$view eq "timing"} {
 
   # Timing view
   set lib_file $views_dir/${design}_$corner.lib
@@ -108,8 +120,8 @@ if {$corner ne ""} {
     }
   }
   # Order each pin's timing groups
-  # The model writes the arcs of a pin that two clocks constrain (scan_en) in no fixed order of clock, so
-  # the same layout gave views that differ. The groups of each pin are sorted by related pin and timing
+  # The model writes the arcs of a pin that two clocks constrain in no fixed order of clock, so the same
+  # layout can give views that differ. The groups of each pin are sorted by related pin and timing
   # type, the order of the model kept within equal keys.
   set text [sort_timing_groups $text]
   set target [open $lib_file w]
@@ -120,11 +132,11 @@ if {$corner ne ""} {
 } else {
 
   # Constraints as read
-  write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
-  puts "views: ${design}_$mode.sdc"
+  write_sdc -no_timestamp $views_dir/${design}_${mode}_$corner.sdc
+  puts "views: ${design}_${mode}_$corner.sdc"
 
   # Parasitics, abstract and netlist, once
-  if {$mode eq "func"} {
+  if {$mode eq "func" && $corner eq "SS"} {
     file copy -force $spef_file $views_dir/$design.spef
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     write_verilog $views_dir/$design.v
