@@ -15,18 +15,21 @@ Views
 the signed-off database and reads every view back in a fresh session of the
 tool that takes it (run record *Hand-off views readback*):
 
-=====================  =====================================================
-File                   Contents
-=====================  =====================================================
-ajloun_hdr.gds         layout, with the SRAM macros and cells merged
-ajloun_hdr.lef         abstract, signal pins on M4 and M5, supply pins on M9
-ajloun_hdr_SS.lib      timing model at SS, 0.63 V, 100 C
-ajloun_hdr_FF.lib      timing model at FF, 0.77 V, 0 C
-ajloun_hdr.v           routed netlist
-ajloun_hdr.spef        parasitics of the routed design
-ajloun_hdr_func.sdc    functional constraints
-ajloun_hdr_shift.sdc   scan shift constraints
-=====================  =====================================================
+=========================  =================================================
+File                       Contents
+=========================  =================================================
+ajloun_hdr.gds             layout, with the SRAM macros and cells merged
+ajloun_hdr.lef             abstract, signal pins on M4 and M5, supply pins
+                           on M9
+ajloun_hdr_SS.lib          timing model at SS, 0.63 V, 100 C
+ajloun_hdr_FF.lib          timing model at FF, 0.77 V, 0 C
+ajloun_hdr.v               routed netlist
+ajloun_hdr.spef            parasitics of the routed design
+ajloun_hdr_func_SS.sdc     functional constraints at SS
+ajloun_hdr_func_FF.sdc     functional constraints at FF
+ajloun_hdr_shift_SS.sdc    scan shift constraints at SS
+ajloun_hdr_shift_FF.sdc    scan shift constraints at FF
+=========================  =================================================
 
 Each Liberty view is written in a session that has only its own corner
 loaded, and from constraints without ``set_driving_cell``, so that the fast
@@ -34,6 +37,23 @@ view carries fast clock-to-output figures and no arc counts the driver of
 the clock port. The SRAM views of the kit are typical only, so every figure
 that depends on them, in the Liberty views as elsewhere, is an estimate.
 There is no Liberty view for scan shift.
+
+Each SDC view holds ``scan_en`` at its mode's value, 0 in functional mode
+and 1 in scan shift, as sign-off timed the block. The Liberty views are
+modelled in functional mode with ``scan_en`` at 0, so ``scan_en`` carries no
+arc in them, while the scan inputs keep their setup and hold arcs. The port
+budgets count from the register nearest the mean clock arrival, which
+differs between corners, so each corner has its own SDC view: time SS with
+the ``_SS`` file and FF with the ``_FF`` file. With ``scan_en`` at 1 the
+kit's ICG views pass no rising edge in OpenSTA, because the falling arc from
+``CLK`` to ``GCLK`` carries the condition ``(ENA) + (!ENA * SE)``, and every
+register behind a clock gate is then left untimed. Time scan shift with
+copies of the kit's sequential views from which that condition is removed,
+as sign-off and ``flow/shift_liberty.tcl`` do.
+
+``make view-timing`` reads the routed netlist and SPEF with each SDC view at
+its corner and compares the worst setup and hold slack of each mode and
+corner with the grade's sign-off run (run record *Hand-off views readback*).
 
 Placement and routing
 ---------------------

@@ -10,7 +10,9 @@ rule's target, so the next ``make views`` builds and checks again. You find
 each session's lines in ``logs/7_readback_abstract.log``,
 ``logs/7_readback_netlist.log`` and ``logs/7_readback_gds.log`` of the
 build folder. Every result line starts with ``readback:`` and ends in ``ok``
-or ``FAIL`` with its figures.
+or ``FAIL`` with its figures. ``make view-timing`` adds one timing session for
+each mode and corner after sign-off (``logs/7_readback_timing_MODECORNER.log``,
+section *Constraint views against sign-off*).
 
 Readback sessions
 -----------------
@@ -67,10 +69,9 @@ Ports                   Arcs in both views                     Why
 ``rst_n``               setup to ``clk``, rising edge only     The reset is timed for recovery against a
 ``cfg_rst_n``           setup to ``cfg_clk``, rising edge      ``set_max_delay`` of 941 ps. The constraints cut
                         only                                   hold at both reset ports, so no hold arc exists.
-``scan_en``             setup and hold to ``clk`` and to       The flow's functional constraints leave
-                        ``cfg_clk``                            ``scan_en`` free and give it half the period, and
-                                                               it reaches flops of both domains.
-``scan_in[14:0]``       setup and hold to ``clk``              Budget of half the period.
+``scan_en``             none                                   The views hold it at 0 in functional mode.
+``scan_in[14:0]``       setup and hold to ``clk``              Budget of half the period. The kit's scan
+                                                               flops check SI without a condition on SE.
 ``scan_in[15]``         setup and hold to ``cfg_clk``          Chain 15 starts with the configuration flops.
 ``scan_out[15:0]``      clock-to-output from ``clk``           Every chain ends on a core flop.
 ``reg_wdata[31:12]``    none                                   No register field reaches above bit 11, so these
@@ -181,6 +182,57 @@ ended with exit 1 from both, on these lines::
    readback: gds/labels FAIL (2 faults, first: label hdr_tready on M5 names no pin of the abstract)
    readback: gds 2 passed, 1 failed
 
+Constraint views against sign-off
+---------------------------------
+
+The mode files hold ``scan_en`` only where sign-off reads them, because the
+flow times both of its values. The SDC views of the earlier
+``flow/views.tcl`` (commit ``c66823e``) were written without that condition,
+one for each mode at SS, and the Liberty views were modelled with
+``scan_en`` free. ``make view-timing`` now reads ``ajloun_hdr.v`` and
+``ajloun_hdr.spef`` in OpenROAD with one corner's cell views, sources one SDC
+view, and compares ``sta::worst_slack`` in each direction with the figures
+``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of the
+grade's sign-off report, allowing 0.5 ps.
+
+On the base layout of this build (final DEF and netlist with the SHA-256
+sums of release 1.2), against the report of ``signoff run
+signoff/ajloun_hdr.toml --only slack``, the views of ``c66823e`` (written by
+that commit's ``flow/views.tcl`` into a scratch build folder) and the views
+of commit ``da23a90`` gave, in ps:
+
+================  ==========  ======================  ====================
+Check             Sign-off    Views of ``c66823e``    Views of ``da23a90``
+================  ==========  ======================  ====================
+setup, func SS    +25.97      -447.83 **FAIL**        +25.97
+hold, func SS     +12.66      +12.66                  +12.66
+setup, func FF    +238.21     -77.79 **FAIL**         +238.21
+hold, func FF     +9.98       +9.98                   +9.98
+setup, shift SS   +722.11     -4977.33 **FAIL**       +722.12
+hold, shift SS    +12.66      +12.66                  +12.66
+setup, shift FF   +830.20     -4607.29 **FAIL**       +830.20
+hold, shift FF    +9.98       +9.98                   +9.98
+================  ==========  ======================  ====================
+
+With ``scan_en`` free, its worst paths end at the scan enables of the
+register port's pin registers (``u_register_port.wdata_pin_q[1]/SE`` and
+the like), which the views time at half the ``clk`` period into
+``cfg_clk`` flops. The first form of the mend held ``scan_en`` but still
+wrote one SDC view for each mode at SS, and failed setup at func FF by
+2.47 ps (+235.74 against +238.21, ``scan_in[14]`` to
+``u_register_port.address_q[2]/SI``). Its input delay counts from the
+register nearest the mean arrival, which sign-off picks in each corner's
+session, so the views are now written one for each mode and corner.
+
+The shift sessions read copies of the sequential cell views without the
+clock gates' open condition. With the kit's views as shipped, the shift SS
+session gave hold +35.34 ps against +12.66 at sign-off (a diagnostic run of
+the same script with the copies left out), because the registers behind the
+gates were not timed.
+
+The Liberty views of ``da23a90`` differ from those of release 1.2 only in
+the four ``scan_en`` arcs that they no longer carry. The LEF is unchanged.
+
 What was run
 ------------
 
@@ -196,7 +248,9 @@ The following were not run or not checked:
 
 * The rule's failure path (deleting the target) was not run through make.
   The failing copy above was read back by the two scripts directly.
-* The SPEF and the two SDC views are written but not read back.
+* The SPEF and the SDC views are read back by ``make view-timing`` only,
+  after sign-off, and only their worst setup and hold slack of each mode and
+  corner are compared.
 * The routed netlist is linked against the SS cell views only.
 * The SRAM cells in the GDS are empty, because the kit has no layout for
   them. The layout readback covers the top cell, its outline and its pin

@@ -229,9 +229,10 @@ hold at FF ([runs/release.rst](runs/release.rst)).
 | `make GRADE=ajloun_hdr_1200 TARGET` | any target below for the 1200 MHz grade, into `build/ajloun_hdr_1200/` (its views into `views/1200/`); without `GRADE` a target builds the base grade, `ajloun_hdr` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/ajloun_hdr/` |
 | `make clock route detail-route eco final` | clock tree, global and detailed routing, the ECO stage, fill and GDS (`ECO=none` hands the route on unrepaired) |
-| `make views` | hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC), each read back in the tool that takes it |
+| `make views` | hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, and SDC for each mode at SS and FF), each read back in the tool that takes it |
+| `make view-timing` | times the routed netlist and SPEF against each SDC view at its corner and fails when a worst setup or hold slack differs from the grade's sign-off report by more than 0.5 ps (`make signoff-grade` runs it after sign-off) |
 | `make release-views` | copies the LEF and both Liberty views of the build into `views/`, where sign-off's `rebuilt` check holds them to the layout |
-| `make signoff` | both grades in series, base first: everything from a clean checkout to GDS and views, then the full `signoff` run and `make checks`; the base grade with the release bars, the 1200 MHz grade with its own flag (`GRADE_RELEASE` in the Makefile) (about 2 h each, outside CI) |
+| `make signoff` | both grades in series, base first: everything from a clean checkout to GDS and views, then the full `signoff` run, `make checks` and `make view-timing`; the base grade with the release bars, the 1200 MHz grade with its own flag (`GRADE_RELEASE` in the Makefile) (about 2 h each, outside CI) |
 | `make signoff-grade` | the same for one grade, `GRADE` |
 | `make checks` | the project's own checks: four-state reset simulation, scan shift simulation, targets that `signoff` does not measure, and the chains traced on the clock-tree database; for the 1200 MHz grade also `lef-match`, its abstract against the base grade's released one |
 | `make path-classes` | sorts the worst setup and hold paths of the final layout by class, and traces the clock of the worst setup paths to the cell where launch and capture part; `PATH_PARASITICS=placement` or `global_route` times an unrouted database on estimated parasitics |
