@@ -199,19 +199,19 @@ fixed SRAM figure does not.
 
 The grade's tree delays 42 gated branches on purpose (useful skew, run
 record *Speed grade 1200*), so its registers' clock arrivals spread wider
-than the base grade's: 110.6 ps over all registers at SS against 81.7 ps.
-Its mean register insertion of ``clk`` is 340.0 ps at SS and 206.3 ps at FF
+than the base grade's: 111.3 ps over all registers at SS against 81.7 ps.
+Its mean register insertion of ``clk`` is 341.0 ps at SS and 207.3 ps at FF
 (``make targets`` on the grade's layout), against 335.2 and 203.4 ps for the
-base grade, so a parent balanced to the base grade moves its tree by 4.8 ps
-at SS and 2.9 ps at FF. Registers on port paths are left out of useful skew,
+base grade, so a parent balanced to the base grade moves its tree by 5.8 ps
+at SS and 3.9 ps at FF. Registers on port paths are left out of useful skew,
 and sign-off holds them within 5% of the period of the mean arrival; on the
-present layout one of them, ``u_exposure_merge.active_a[70]``, is 58.8 ps
+present layout one of them, ``u_exposure_merge.active_a[70]``, is 59.0 ps
 late at SS, which is open. On the sustained workload at SS the grade draws
 58.6 mW, of which 37.3 mW is the SRAMs' estimate.
 
 The grade's layout is not signed off: hold at FF misses on two inner
-endpoints and one port register's skew is over its limit (README,
-*Status*). Its views are built from that layout, so a parent can integrate
+endpoints, one port register's skew is over its limit, and two register
+clock pins see more than 60 ps of slew at TT (README, *Status*). Its views are built from that layout, so a parent can integrate
 against them, but they are not a release.
 
 .. list-table::

@@ -467,3 +467,59 @@ capture clock still comes 34.8 ps before the launch on average; the 50 worst
 hold paths run from -31.0 to +11.2 ps (33 scan inputs, 17 register to
 register). The SRAM paths keep 184.8 ps of setup and 23.9 ps of hold at FF
 (an estimate on typical-only views).
+
+Rebuild on a new machine
+------------------------
+
+The grade was built again from the same commits' flow on a new machine
+(project checkout at ``c66823e``, then the views of ``da23a90``), beside the
+base grade, whose final DEF and netlist came out with release 1.2's SHA-256
+sums. The grade's placement ended at -121.9 ps as before, but its clock
+stage did not repeat the first build: the first repair round of global route
+ended at -1.3 ps of setup (+2.7 ps in the first build, -1.3 ps in attempt
+2), and the second at +21.0 ps and +9.0 ps of hold as before. The first
+detailed route was stopped by the kernel's out-of-memory killer while other
+runs shared the machine. The second routed in one run (0 markers), and the
+ECO ended at SS setup +21.3 ps and FF hold -29.3 ps (tns -48.0 ps), on the
+same two endpoints below ``u_active_gate_a``.
+
+``signoff run signoff/ajloun_hdr_1200.toml --record -j 6`` on this layout,
+with ``views/1200/`` from ``make GRADE=ajloun_hdr_1200 release-views``
+(views of ``da23a90``), ended::
+
+   FAIL  clocks       11 of 16 items passed, 701 s
+   OPEN  slack        40 of 42 items passed, 414 s
+   SIGNOFF FAIL ajloun_hdr_1200 (not signed off): 27 passed; failed: clocks; open: slack; not applicable: frozen, antenna, levels, faults, record
+
+``clocks`` failed on a miss that the first layout did not have: the clock
+pins of two registers below ``u_exposure_merge.g_pending[42].entry_clock_a``
+see 85.1 ps of slew at TT against 60 ps (50.7 ps on the first layout). The
+branch was not traced. It stands in ``signoff/pending`` with the hold rows
+and the port-register skew (59.0 ps on ``active_a[70]`` against 41.65 ps).
+The record rewrote the grade's rows of ``runs/signoff.csv``:
+
+==============================  ==================  ==================
+Figure                          First layout        This layout
+==============================  ==================  ==================
+Setup at SS                     +22.05 ps           +21.34 ps
+Hold at FF                      -30.99 ps           -29.35 ps
+Power on the workload at SS     58.633 mW           58.635 mW
+Port-register skew, SS          58.76 ps            59.02 ps
+Clock-pin slew at TT            50.7 ps             85.1 ps
+Cells (``make targets``)        76,672              76,774
+SLVT share                      2.4% (1,851)        2.4% (1,809)
+Hold cells (HB)                 4,708               4,808
+Mean ``clk`` insertion, SS/FF   340.0 / 206.3 ps    341.0 / 207.3 ps
+Wire length                     585 mm              585 mm
+==============================  ==================  ==================
+
+``make GRADE=ajloun_hdr_1200 checks`` passed on this layout (four-state,
+scan shift with chains of 853 and 854 flops, targets with 95.2% of flops
+gated, the chains on the tree database with a spread of one, and
+``lef-match``). The grade's LEF is unchanged, and its Liberty views changed
+with the layout and the ``scan_en`` condition. The layout picture
+``runs/layout_1200.png`` is drawn from this layout.
+
+The grade's layout therefore does not rebuild exactly from its commit, and
+the cause of the difference at the clock stage was not found. Its figures
+and views in the README are those of this rebuild.

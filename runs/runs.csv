@@ -47,3 +47,5 @@ record_1_1_trial_5,b6bcbae,final,25.97,0,9.98,0,0,11608,75104,whole signoff run 
 release_1_1_clone,b6bcbae,final,25.97,0,9.98,0,0,11608,75104,fresh-clone make signoff beside the checkout: SIGNOFF PASS with 30 passed (lock; rebuilt; record 17 of 17); checks PASS; 2 h 05 min; same DEF and netlist as the checkout's build (release.rst)
 record_1_2,b086f9e,final,25.97,0,9.98,0,0,11608,75104,layout rebuilt on a new machine from the flow of b6bcbae and whole signoff run --record -j 10 with the release 1.2 testbench: SIGNOFF PASS with 29 passed; every figure equal to release 1.1; coverage 100% (release.rst)
 release_1_2_clone,e30fe17,final,25.97,0,9.98,0,0,11608,75104,fresh-clone make signoff beside the checkout: SIGNOFF PASS with 30 passed (lock; rebuilt; record 17 of 17; bench 16 of 16); checks PASS; 2 h 23 min; DEF and netlist equal to the checkout build (release.rst)
+views_base,da23a90,final,25.97,0,9.98,0,0,11608,75104,base layout rebuilt on a new machine at c66823e (DEF and netlist equal to release 1.2); views with scan_en held and SDC per corner; whole signoff run --release -j 2: SIGNOFF PASS with 30 passed; checks PASS; view-timing 8 of 8 equal to sign-off (views.rst)
+grade_1200_rebuild,da23a90,final,21.34,0,-29.35,0,0,11773,76774,grade rebuilt on a new machine by the flow of c66823e; clock stage differs from the first build; whole signoff run --record -j 6: SIGNOFF FAIL with 27 passed (clocks: slew 85.1 ps at TT on 2 pins and port skew 59.0 ps; slack open: hold FF on 2 endpoints); checks PASS; view-timing 8 of 8 (grade_1200.rst)

@@ -233,6 +233,24 @@ gates were not timed.
 The Liberty views of ``da23a90`` differ from those of release 1.2 only in
 the four ``scan_en`` arcs that they no longer carry. The LEF is unchanged.
 
+After the whole sign-off run of each grade (base: ``signoff run --release``,
+SIGNOFF PASS; grade 1200: ``signoff run --record``, run record *Speed grade
+1200 MHz*, *Rebuild on a new machine*), ``make view-timing`` passed for both
+grades with every figure within 0.01 ps of sign-off's:
+
+================  ==================  ==================
+Check             Base grade          Grade 1200
+================  ==================  ==================
+setup, func SS    +25.97              +21.34
+hold, func SS     +12.66              +5.00
+setup, func FF    +238.21             +164.50
+hold, func FF     +9.98               -29.35
+setup, shift SS   +722.12             +633.00
+hold, shift SS    +12.66              +5.00
+setup, shift FF   +830.20             +730.93
+hold, shift FF    +9.98               -29.35
+================  ==================  ==================
+
 What was run
 ------------
 

@@ -29,11 +29,15 @@ GRADE=ajloun_hdr_1200 TARGET` builds the 1200 MHz grade into
 | Grade | Level | `clk` | Throughput | Setup at SS | Hold at FF | Power (workload, SS) | Status |
 |---|---|---|---|---|---|---|---|
 | base | `ajloun_hdr` | 941 ps | 265.7 Mpixel/s | +25.97 ps | +9.98 ps | 53.756 mW | signed off, release 1.2 |
-| 1200 MHz | `ajloun_hdr_1200` | 833 ps | 300.1 Mpixel/s | +22.05 ps | **-30.99 ps on 2 endpoints** | 58.633 mW (limit 66) | **not signed off**: 27 checks pass, hold at FF and one port register's skew (58.8 ps against 41.65) stand open in `signoff/pending` |
+| 1200 MHz | `ajloun_hdr_1200` | 833 ps | 300.1 Mpixel/s | +21.34 ps | **-29.35 ps on 2 endpoints** | 58.635 mW (limit 66) | **not signed off**: 27 checks pass; hold at FF, one port register's skew (59.0 ps against 41.65) and the clock-pin slew of two registers (85.1 ps at TT against 60) stand open in `signoff/pending` |
 
-The grade's figures come from the whole `signoff run --record` of its layout
-in the project checkout at commit `908eada` (layout by the flow of `712ebd8`; its views committed in `7ebdb3e`)
-([runs/grade_1200.rst](runs/grade_1200.rst), *Sign-off of the grade*). Its
+The base grade's figures are release 1.2's, whose layout the checkout
+rebuilt at `c66823e` and signed off again with the views of `da23a90`
+(`signoff run --release`, SIGNOFF PASS, 30 checks). The grade's figures come
+from the whole `signoff run --record` of its layout as rebuilt on a new
+machine by the flow of `c66823e`, with the views of `da23a90`
+([runs/grade_1200.rst](runs/grade_1200.rst), *Rebuild on a new machine*).
+That layout differs from the grade's first build at the clock stage. Its
 views in `views/1200/` are built from that layout, which is **not signed
 off**. Its abstract equals the base grade's in size, pins and supply pins
 (`make GRADE=ajloun_hdr_1200 lef-match`). The grade closes setup with useful
@@ -50,6 +54,10 @@ grades from a fresh clone in series, has not been run.
 | 1.2 | `e30fe17` (tag `v1.2`); its records end at the commit that adds this row | the flow of `b6bcbae`, unchanged | `make signoff` in a fresh clone of `e30fe17` ([runs/release.rst](runs/release.rst), *Release 1.2*) |
 | 1.1 | `b6bcbae` for the flow and views; its records end at the commit tagged `v1.1` | the flow of `b6bcbae` | `make signoff` in a fresh clone of `b6bcbae` ([runs/release.rst](runs/release.rst), *Release 1.1*) |
 | 1.0 | `4018336` (tag `v1.0`) | the flow of `3dad5c3` | `make signoff` in a fresh clone of `4fb0439`, again from the ECO stage at `3dad5c3` ([runs/release.rst](runs/release.rst), *Release 1.0*) |
+
+The views on `main` from commit `da23a90` on differ from the tagged release
+1.2 in the `scan_en` condition of the SDC and Liberty views and in the SDC
+views' names (one for each mode and corner). The layout is release 1.2's.
 
 All three releases share the frozen RTL of commit `faed8b6`, the outline,
 the pins, the SRAM placement and the slice sites, and release 1.2 has the
@@ -133,23 +141,47 @@ paths that limit each release in [runs/path_classes.rst](runs/path_classes.rst).
 
 ## Status
 
+**Hand-off views** of both grades now hold `scan_en` at each mode's value
+(0 in functional mode, 1 in scan shift), as sign-off timed the block. The
+SDC views are written for each mode at SS and at FF, and the Liberty views
+are modelled with `scan_en` at 0, so `scan_en` carries no arc in them
+(commit `da23a90`, [doc/integration.rst](doc/integration.rst), *Views*).
+`make view-timing` times the routed netlist and SPEF against each SDC view
+and compares with the grade's sign-off report. On the base layout all eight
+worst slacks (setup and hold, both modes, SS and FF) equal sign-off's, while
+the views of the earlier view writer failed setup in all four cases, by up
+to 5.7 ns in scan shift ([runs/views.rst](runs/views.rst)). The base layout
+did not change: rebuilt on a new machine at `c66823e`, its final DEF and
+netlist have release 1.2's SHA-256 sums, and its Liberty views differ from
+release 1.2's only in the four `scan_en` arcs.
+
+**Own checks.** The unread-input allowance now names `reg_wdata[12]` to
+`reg_wdata[31]` one by one, `make targets` requires 95% of flops behind a
+clock gate, and the chain checks judge the balance of all 16 chains. Each was
+seen failing on a bad copy ([runs/checks.rst](runs/checks.rst)). On the
+layouts of both grades named below, `structure` (in each grade's whole
+sign-off run) and `make checks` pass: 95.2% of flops gated, chains of 853
+and 854 flops.
+
 **Grade 1200** (`ajloun_hdr_1200`, 833 ps) is built and routed but **not
-signed off**. Its whole sign-off run passed 27 checks (bench 16 of 16 at
-300.1 Mpixel/s, setup +22.05 ps at SS, power 58.633 mW, LVS, DRC on sampled
-windows, `rebuilt` with its views) and failed two, which stand as rows of
-`ajloun_hdr_1200` in `signoff/pending`: hold at FF -30.99 ps on two endpoints
-inside `u_exposure_merge`, whose capture clock below `u_active_gate_a`
-arrives 87 to 108 ps after the launch clock, and the skew of one port
-register on the same branch, 58.76 ps at SS against 41.65 ps. The ECO swaps
-flavours only, and those cells are already at their limit; hold cells ahead
-of the two pins with their nets routed again, and a faster branch below
-`u_active_gate_a`, are the next steps. The project's own aim of keeping data
-pins 10% under the slew limit is missed too (a pin at 308.7 ps against
-288 ps, by the flow's extraction). `make GRADE=ajloun_hdr_1200 checks`
-passed. The base grade, rebuilt twice from fresh clones after the grade was
-added (commits `aab82eb` and `040db1a`), gives release 1.2's final DEF and
-netlist byte for byte ([runs/grade_1200.rst](runs/grade_1200.rst)). Release
-1.3 (both grades from a fresh clone, tag `v1.3`) was not made.
+signed off**. The whole sign-off run of its rebuilt layout passed 27 checks
+(bench 16 of 16 at 300.1 Mpixel/s, setup +21.34 ps at SS, power 58.635 mW,
+LVS, DRC on sampled windows, `rebuilt` with its views) and failed two, whose
+misses stand as rows of `ajloun_hdr_1200` in `signoff/pending`: hold at FF
+-29.35 ps on two endpoints inside `u_exposure_merge`, whose capture clock
+below `u_active_gate_a` arrives later than the launch clock, the skew of one
+port register on the same branch, 59.0 ps at SS against 41.65 ps, and the
+clock-pin slew of two registers below `g_pending[42].entry_clock_a`, 85.1 ps
+at TT against 60 ps, which the grade's first build did not have (50.7 ps).
+The ECO swaps flavours only, and those cells are already at their limit;
+hold cells ahead of the two pins with their nets routed again, and a faster
+branch below `u_active_gate_a`, are the next steps. The grade's layout does
+not rebuild exactly from its commit: its clock stage differed between the
+two builds, and the cause was not found. The project's own aim of keeping
+data pins 10% under the slew limit was missed on the first build (a pin at
+308.7 ps against 288 ps, by the flow's extraction) and was not measured on
+the rebuild. `make GRADE=ajloun_hdr_1200 checks` passed. Release 1.3 (both
+grades from a fresh clone, tag `v1.3`) was not made.
 
 **Release 1.2** has the layout of release 1.1 and a new testbench. The whole
 `signoff run --record` of commit `b086f9e` in the project checkout, on the
