@@ -520,6 +520,12 @@ gated, the chains on the tree database with a spread of one, and
 with the layout and the ``scan_en`` condition. The layout picture
 ``runs/layout_1200.png`` is drawn from this layout.
 
+With the updated rows, ``signoff run --only lock,slack,clocks`` (output
+folder of its own) ended with both checks open::
+
+   OPEN  slack        40 of 42 items passed, 352 s
+   OPEN  clocks       11 of 16 items passed, 687 s
+
 The grade's layout therefore does not rebuild exactly from its commit, and
 the cause of the difference at the clock stage was not found. Its figures
 and views in the README are those of this rebuild.
