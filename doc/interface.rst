@@ -94,14 +94,15 @@ order and before it takes that quad:
    frame. Otherwise it waits, and repeats steps 1 to 3 until a set has been
    swapped in.
 
-The block takes the ``raw_tuser`` quad at most eight ``clk`` cycles after
-the last of these conditions is met: the previous frame has drained,
-``CONTROL.ENABLE`` is 1, the quad is offered, and a complete set is pending
-or active. Updates written while the block is idle, for example in vertical
-blanking, therefore apply to the next frame. A frame never runs on a bank that does not
-hold a complete set, so a second set that starts overwriting the only
-complete set holds the next frame until it is complete. ``FRAME_ACTIVE`` is
-set from the frame start until the frame's last quad has left the merge.
+The block takes the ``raw_tuser`` quad at most nine ``clk`` cycles after the
+last of these conditions is met (for the set, after the transfer of its last
+beat): the previous frame has drained, ``CONTROL.ENABLE`` is 1, the quad is
+offered, and a complete set is pending or active. Updates written while the
+block is idle, for example in vertical blanking, therefore apply to the next
+frame. A frame never runs on a bank that does not hold a complete set, so a
+second set that starts overwriting the only complete set holds the next frame
+until it is complete. ``FRAME_ACTIVE`` is set from the frame start until the
+frame's last quad has left the merge.
 
 HDR output
 ----------
@@ -145,8 +146,9 @@ until ``reg_ack`` is 1. ``reg_rdata`` and ``reg_err`` are valid while
 ``reg_ack`` is 1. The master then lowers ``reg_req``, and the block lowers
 ``reg_ack``. The master must not raise ``reg_req`` again until ``reg_ack`` is
 low. With the core out of reset and both clocks at their specified periods,
-``reg_ack`` rises at most six ``cfg_clk`` cycles after ``reg_req`` rises, and
-falls at most two ``cfg_clk`` cycles after ``reg_req`` falls.
+``reg_ack`` rises at most six ``cfg_clk`` cycles after ``reg_req`` rises, or
+after the configuration domain leaves reset if that is later, and falls at
+most two ``cfg_clk`` cycles after ``reg_req`` falls.
 
 An access to an address that is not listed, a write to a read-only register
 and a write of a value outside a field's range are refused: ``reg_err`` is 1,

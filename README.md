@@ -141,27 +141,25 @@ paths that limit each release in [runs/path_classes.rst](runs/path_classes.rst).
 
 ## Status
 
-**Hand-off views** of both grades now hold `scan_en` at each mode's value
-(0 in functional mode, 1 in scan shift), as sign-off timed the block. The
-SDC views are written for each mode at SS and at FF, and the Liberty views
-are modelled with `scan_en` at 0, so `scan_en` carries no arc in them
-(commit `da23a90`, [doc/integration.rst](doc/integration.rst), *Views*).
-`make view-timing` times the routed netlist and SPEF against each SDC view
-and compares with the grade's sign-off report. On the base layout all eight
-worst slacks (setup and hold, both modes, SS and FF) equal sign-off's, while
-the views of the earlier view writer failed setup in all four cases, by up
-to 5.7 ns in scan shift ([runs/views.rst](runs/views.rst)). The base layout
-did not change: rebuilt on a new machine at `c66823e`, its final DEF and
-netlist have release 1.2's SHA-256 sums, and its Liberty views differ from
-release 1.2's only in the four `scan_en` arcs.
+**Hand-off views** of both grades hold `scan_en` at each mode's value (0 in
+functional mode, 1 in scan shift), as sign-off times the block. The SDC
+views are one for each mode at SS and at FF, and the Liberty views are
+modelled with `scan_en` at 0, so `scan_en` carries no arc in them
+([doc/integration.rst](doc/integration.rst), *Views*). `make view-timing`
+times the routed netlist and SPEF against each SDC view and compares with
+the grade's sign-off report: on the layouts of both grades named under
+*Speed grades* all eight worst slacks (setup and hold, both modes, SS and
+FF) lie within 0.01 ps of sign-off's ([runs/views.rst](runs/views.rst)). The
+base layout is release 1.2's: its final DEF and netlist have release 1.2's
+SHA-256 sums, and its Liberty views differ from release 1.2's only in the
+four `scan_en` arcs.
 
-**Own checks.** The unread-input allowance now names `reg_wdata[12]` to
+**Own checks.** The unread-input allowance names `reg_wdata[12]` to
 `reg_wdata[31]` one by one, `make targets` requires 95% of flops behind a
-clock gate, and the chain checks judge the balance of all 16 chains. Each was
-seen failing on a bad copy ([runs/checks.rst](runs/checks.rst)). On the
-layouts of both grades named below, `structure` (in each grade's whole
-sign-off run) and `make checks` pass: 95.2% of flops gated, chains of 853
-and 854 flops.
+clock gate, and the chain checks judge the balance of all 16 chains
+([runs/checks.rst](runs/checks.rst)). On the layouts of both grades named
+under *Speed grades*, `structure` (in each grade's whole sign-off run) and
+`make checks` pass: 95.2% of flops gated, chains of 853 and 854 flops.
 
 **Grade 1200** (`ajloun_hdr_1200`, 833 ps) is built and routed but **not
 signed off**. The whole sign-off run of its rebuilt layout passed 27 checks
